@@ -35,13 +35,25 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=lengths +seed=1",
+      "+test=single_fetch +seed=2",
+      "+test=strobe +seed=3",
+      "+test=dividers +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=ring_reset +seed=6",
+      "+test=min_resets +seed=7",
+      "+test=reload +seed=8",
+      "+test=mixed +seed=9",
+      "+test=registers +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/wfm_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/wfm_tile_func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/wfm_tile_func.sdc"]},
   "goal": {"figure": "tile_gsps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

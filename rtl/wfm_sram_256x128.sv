@@ -1,0 +1,20 @@
+// Bank memory of 256 words of 128 bits.
+module wfm_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
