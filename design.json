@@ -46,7 +46,8 @@
       "+test=min_resets +seed=7",
       "+test=reload +seed=8",
       "+test=mixed +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=min_resets +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 // Shared waveform memory tile for eight drive channels.
 module wfm_tile #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 6
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,

@@ -27,3 +27,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the flow after placement"
+
+# Scan ports and every port in mode shift are timed against scan_clk (10 ns)
+# with the 4 ns budget that the shift constraints give them. In func the scan
+# ports keep a clocked hold check against clk_core.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

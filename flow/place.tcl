@@ -1,0 +1,250 @@
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir/reports
+
+read_kit
+read_db $flow_dir/3_pdn.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN FLOPS
+# Every register outside the synchronizers becomes SDFHx1, which has the pins
+# of DFFHQNx1 plus SE and SI. The synchronizer stages stay plain flops, so no
+# chain can pass through or end on one.
+set scan_master [$db findMaster $scan_register_cell]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $register_cell || [string match *_sync.* [$inst getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    lappend nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $scan_master $name]
+  foreach {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  lappend scan_flops $flop
+}
+puts "scan swap: [llength $scan_flops] flops replaced by $scan_register_cell"
+
+read_sdc constraints/wfm_tile_func.sdc
+# Repair leaves a net under case analysis alone, and scan_en then reaches
+# every scan register unbuffered. It is released for this stage so that it
+# gets a buffer tree, and its shift paths are repaired with the rest.
+unset_case_analysis [get_ports scan_en]
+source $rc_script
+set_dont_use $dont_use_cells
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+# Cells fill little more than a third of the free core. At a target density
+# of 0.6 the south collection logic packed into a hot spot below banks 3 to 6
+# (554 global route cells over 80 % usage). 0.5 spreads it (99 cells) for
+# about 55 ps of setup slack.
+global_placement -density 0.50 -timing_driven -routability_driven
+
+# Global placement leaves about a hundred cells over the mouth blockages as
+# residual overflow. Each is pushed out over the nearest side of its
+# blockage, so that the mouths stay clear until detailed placement.
+set mouths {}
+foreach blockage [$block getBlockages] {
+  lappend mouths [$blockage getBBox]
+}
+set pushed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach mouth $mouths {
+    if {[$box xMax] <= [$mouth xMin] || [$box xMin] >= [$mouth xMax] ||
+        [$box yMax] <= [$mouth yMin] || [$box yMin] >= [$mouth yMax]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach {to_x to_y} [list [expr {[$mouth xMin] - [$box getDX]}] $y [$mouth xMax] $y \
+                           $x [expr {[$mouth yMin] - [$box getDY]}] $x [$mouth yMax]] {
+      set distance [expr {abs($to_x - $x) + abs($to_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $to_x $to_y]
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr pushed
+    break
+  }
+}
+puts "channel mouths: $pushed cells pushed out after global placement"
+write_db $flow_dir/4_1_global.odb
+
+# SCAN CHAINS
+# Sixteen chains are shared out over the four functional clocks by register
+# count. Each clock's registers are cut into horizontal stripes, one per
+# chain, and every chain runs east along the top half of its stripe and back
+# west along the bottom half, so that it starts and ends near the west edge
+# where its ports are.
+set chain_count 16
+set clocks {clk_core clk_half clk_quarter clk_ring}
+
+# all_registers also lists the registers of the divided clocks under
+# clk_core, their master. A register on a divided clock or on clk_ring
+# belongs there, and the rest to clk_core.
+set domain_of {}
+foreach clock [lrange $clocks 1 end] {
+  foreach sta_inst [all_registers -clock $clock -edge_triggered -cells] {
+    set name [[sta::sta_to_db_inst $sta_inst] getName]
+    if {[dict exists $domain_of $name]} {
+      error "scan: $name is clocked by both [dict get $domain_of $name] and $clock"
+    }
+    dict set domain_of $name $clock
+  }
+}
+foreach sta_inst [all_registers -clock clk_core -edge_triggered -cells] {
+  set name [[sta::sta_to_db_inst $sta_inst] getName]
+  if {![dict exists $domain_of $name]} {
+    dict set domain_of $name clk_core
+  }
+}
+
+set members [dict create]
+foreach clock $clocks {
+  dict set members $clock {}
+}
+foreach flop $scan_flops {
+  set name [$flop getName]
+  if {![dict exists $domain_of $name]} {
+    error "scan: $name has no functional clock"
+  }
+  lassign [$flop getLocation] x y
+  dict lappend members [dict get $domain_of $name] [list $name $x $y]
+}
+
+set chains_of [dict create]
+set assigned 0
+foreach clock $clocks {
+  set share [expr {max(1, round(double($chain_count) * [llength [dict get $members $clock]] / [llength $scan_flops]))}]
+  dict set chains_of $clock $share
+  incr assigned $share
+}
+dict incr chains_of clk_core [expr {$chain_count - $assigned}]
+
+set chains {}
+foreach clock $clocks {
+  set flops [lsort -integer -decreasing -index 2 [dict get $members $clock]]
+  set count [dict get $chains_of $clock]
+  set total [llength $flops]
+  for {set index 0} {$index < $count} {incr index} {
+    set stripe [lrange $flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set outward [lsort -integer -increasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+    set back [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+    lappend chains [list $clock [concat $outward $back]]
+  }
+}
+
+# Chain 0 takes the northmost head, to match the pin order on the west edge.
+set chains [lsort -integer -decreasing -command {apply {{a b} {
+  expr {[lindex [lindex $a 1] 0 2] - [lindex [lindex $b 1] 0 2]}
+}}} $chains]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $flow_dir/reports/4_scan_chains.rpt w]
+set index 0
+foreach chain $chains {
+  lassign $chain clock flops
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach flop $flops {
+    set inst [$block findInst [lindex $flop 0]]
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # The RTL ties each scan output low, through a port buffer. The port moves
+  # onto the last register's output, and a driver left without loads goes,
+  # with a tie cell behind it that then drives nothing.
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$port getNet]
+  $port connect $previous
+  if {[llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set sources {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend sources [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    foreach source $sources {
+      if {[llength [$source getITerms]] == 1 && ![llength [$source getBTerms]]} {
+        odb::dbInst_destroy [[lindex [$source getITerms] 0] getInst]
+        odb::dbNet_destroy $source
+      }
+    }
+  }
+
+  puts $report "chain $index $clock [llength $flops] registers, head [lindex $flops 0 0], tail [lindex $flops end 0]"
+  incr index
+}
+close $report
+
+# Cells may enter the channel mouths from here on.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+report_worst_slack -max > $flow_dir/reports/4_place_timing.rpt
+report_tns >> $flow_dir/reports/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $flow_dir/reports/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $flow_dir/reports/4_place_timing.rpt
+
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  if {[$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set report [open $flow_dir/reports/4_place.rpt w]
+puts $report [format "placed cells    %d (taps, fill and decap aside)" $cells]
+puts $report [format "SLVT cells      %d (%.1f %%)" $slvt [expr {100.0 * $slvt / $cells}]]
+puts $report [format "cell area       %.1f um2" $cell_area]
+puts $report [format "utilization     %.2f %% of the core, macros included" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "setup WNS       %.1f ps" [worst_slack -max]]
+puts $report [format "setup TNS       %.1f ps" [total_negative_slack -max]]
+close $report
+puts [exec cat $flow_dir/reports/4_place.rpt]
+
+write_db $flow_dir/4_place.odb
