@@ -233,9 +233,11 @@ clk_quarter edge where ``cmd_valid[e]`` and ``cmd_ready[e]`` are both high.
      - start delay in clk_half cycles, added to the start latency
 
 ``cmd_ready[e]`` is high when engine e is idle: it has no command, or it has
-played the last sample of its command. It falls on the clk_quarter edge after
-the one that takes a command and stays low until the stream of that command
-has ended.
+played the last sample of its command. The clk_quarter edge that takes a
+command also clears ``cmd_ready[e]``, so it is low in the next clk_quarter
+cycle and a held ``cmd_valid[e]`` is not taken twice. It stays low until the
+stream of that command has ended and rises again within two clk_quarter cycles
+of the last sample.
 
 The start strobe is ``cmd_start`` sampled high on a clk_quarter edge E0. It
 starts every engine that has taken a command and has not yet started, including
@@ -440,7 +442,8 @@ with its FIFO empty. Bank and descriptor contents are kept. After release,
 rst_core_n. A core reset does not change the divider's phase unless div_sync
 is pulsed during it.
 
-A core reset alone clears all engines, streams and the command port. A ring
+A core reset alone clears all engines, streams, the command port and the
+underflow flags. A ring
 access in progress is abandoned: its frame is sent on with status 0x80, and a
 frame that reaches the tile while the core side is in reset is passed on
 unconsumed with status 0x80. A write made just before the reset may or may not
@@ -451,3 +454,9 @@ the node are lost, ``ring_out_frame`` is low during the reset, and bytes
 arriving during it are ignored. The core side drops any ring access that has
 not been granted yet and ignores the ring until the reset ends. Playback goes
 on undisturbed.
+
+The resets are released through two-stage synchronizers, so a transfer that
+starts within three cycles of its clock after a reset pin rises may be treated
+as arriving during the reset: a ring frame that starts then may be dropped
+(ring reset) or answered with status 0x80 (core reset). A frame that starts
+five or more clk_ring cycles after the release is served normally.

@@ -80,6 +80,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "channel mouths: $pushed cells pushed out after global placement"
+# Swapped scan flops are new instances, so their supply pins are joined here.
+global_connect
 write_db $flow_dir/4_1_global.odb
 
 # SCAN CHAINS
@@ -206,6 +208,8 @@ repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
+# Repair buffers get their supply pins joined.
+global_connect
 optimize_mirroring
 check_placement -verbose
 
