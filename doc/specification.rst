@@ -90,7 +90,8 @@ Units
      -
      - the only modules that name kit cells or macros
 
-The FIFO depth D is the parameter ``DEPTH`` of ``wfm_tile`` (4 to 6).
+The FIFO depth D is the parameter ``DEPTH`` of ``wfm_tile`` (4 to 6), set to
+6 (see Size and area).
 
 Addressing and descriptors
 --------------------------
@@ -277,6 +278,44 @@ is written 26, 29 and 32 clk_core cycles after the strobe at D = 4, 5 and 6.
 The smallest start latency without underflow is 10 clk_half cycles, so the
 latency of 20 leaves 10 clk_half cycles to spare.
 
+Size and area
+-------------
+
+The plan put the tile at about 50,000 placed standard cells and let D choose
+between 4 and 6 to come nearest. Synthesis and placement of the full tile
+(runs R02 to R05) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - registers
+     - synthesized cells
+     - placed cells
+   * - 4
+     - 10,980
+     - 41,925
+     - 42,273
+   * - 5
+     - 12,028
+     - 43,120
+     - not placed
+   * - 6
+     - 13,076
+     - 45,354
+     - 45,863
+
+Placed cells exclude taps, fill and decap, and include the scan flops, the
+scan-enable tree and the repair buffers. D = 6 comes nearest and is still
+about 4,000 short, so the planned size is corrected to about 46,000 placed
+cells before the clock trees and hold repair. Nothing is added to reach the
+old figure.
+
+At D = 6 the cell area at synthesis is 7,162 um2 and the macros take
+12,640 um2. At 53 % utilization and 1.3:1 the die is 220.4 x 169.6 um
+(37,377 um2), and the east column beside the last bank is 34.9 um wide, above
+the 14 um tap floor. These figures follow the RTL until it is frozen.
+
 Clocks
 ------
 
@@ -333,6 +372,15 @@ synchronizers of the divided clocks keep working.
 The divider has its own reset synchronizer and div_sync register, clocked from
 the first root buffer with the counter. No timed path runs from the main tree
 into the divider.
+
+In a simulation without delays the divided clocks rise one delta step after
+clk_core, because a register makes them. A clk_half or clk_quarter register
+then takes data that a clk_core register launched on the same edge, one cycle
+earlier than the timed hardware does. Every such path in the design is a
+level or a count that is read again on later edges, so the outcome is the same
+and only some timing shifts by one clk_core cycle in simulation (FIFO refill is
+seen one cycle early, and cmd_ready can rise one clk_quarter cycle early).
+Margins are therefore taken from the reference model, not from simulation.
 
 Modes
 -----

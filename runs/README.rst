@@ -1,0 +1,96 @@
+Runs
+====
+
+One row per run that reached a stage or decided something. R02 to R05 ran on
+the working tree that was committed as 9883560, with the RTL of that commit
+except its depth default. Figures are at SS
+0.63 V 100 C with OCV and uncertainty unless a column says otherwise. Placement
+timing uses ideal clocks and placement parasitics. A record of each deciding
+run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - placed cells
+     - cell area (um2)
+   * - R01 model
+     - 02a71da
+     - reference model
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R02 synthesis D = 4, 5, 6
+     - 9883560
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 41,925 / 43,120 / 45,354 synthesized
+     - 6,094 / 6,452 / 6,905
+   * - R03 placement D = 4, density 0.6
+     - 9883560
+     - placement
+     - +156
+     - 0
+     - not run
+     - 554 cells over 80 %
+     -
+     - about 42,000
+     -
+   * - R04 placement D = 4, density 0.5
+     - 9883560
+     - placement
+     - +142.6
+     - 0
+     - not run
+     - 0 (107 cells over 80 %)
+     -
+     - 42,273
+     - 7,424
+   * - R05 placement D = 6
+     - 9883560
+     - placement
+     - +99.6
+     - 0
+     - not run
+     - 0
+     -
+     - 45,863
+     - 8,436
+   * - R06 function checks
+     - 9883560
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R07 CI flow check
+     - 022bea9
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+Records: ``r01_model_margins.rst``, ``r02_depth.rst``, ``r03_placement_density.rst``,
+``r06_mutants.rst``, ``r07_supply_pins.rst``.
