@@ -67,7 +67,7 @@ run follows the table.
      - +99.6
      - 0
      - not run
-     - 0
+     - not measured
      -
      - 45,863
      - 8,436
@@ -91,6 +91,18 @@ run follows the table.
      -
      -
      -
+   * - R08 CI
+     - 147a3f7
+     - placement, function checks
+     - +99.6
+     - 0
+     - not run
+     - not measured
+     -
+     - 45,863
+     - 8,436
 
 Records: ``r01_model_margins.rst``, ``r02_depth.rst``, ``r03_placement_density.rst``,
-``r06_mutants.rst``, ``r07_supply_pins.rst``.
+``r06_mutants.rst``, ``r07_supply_pins.rst``. R08 repeated R05's placement
+exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and
+97.4 % branch coverage, and 27 of 30 and 20 of 20 mutants caught.

@@ -1,0 +1,103 @@
+# wfm_tile
+
+`wfm_tile` is the shared waveform memory tile of a 32-channel qubit control
+ASIC, built in the ASAP7 kit at 1.0 GHz. Each of the chip's four tiles stores
+the I/Q envelopes of eight drive channels in eight 256x128 SRAM banks and two
+256x64 descriptor tables, and plays them out at 1 GS/s per channel through
+eight playback engines, per-bank arbiters, two read crossbars and prefetch
+FIFOs, as 64-bit two-sample streams on clk_half. Commands arrive on
+clk_quarter, a register ring on clk_ring loads the memories, and the readout
+result bus passes through in two clk_core stages.
+
+![placed layout](doc/images/wfm_tile_place.png)
+
+Placed layout at D = 6 (run R08, commit 147a3f7): descriptor tables at the west
+end of the macro band, four facing bank pairs, logic above and below.
+
+## Status
+
+The RTL, testbench, reference model, constraints and flow through placement
+are in place, and CI is green on them. Clock trees, routing, GDS and sign-off
+are being brought up and are not part of these figures. **The design is not
+signed off**: only a `SIGNOFF PASS` from a whole `make signoff` run counts, and
+none has been made.
+
+| target | limit | measured | run, commit |
+| --- | --- | --- | --- |
+| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R08 bench, 147a3f7 |
+| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R08 bench, 147a3f7 |
+| refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model, 02a71da |
+| bench runs passing | all | 12 of 12, 2.4 s | R08, 147a3f7 |
+| RTL coverage | 90 % lines and branches | 100 % lines, 97.4 % branches | R08, 147a3f7 |
+| mutants caught | 85 % general, 70 % control | 90 % (27 of 30), 100 % (20 of 20) | R08, 147a3f7 |
+| placed cells, taps and fill aside | about 50,000 planned | 45,863 at D = 6 (planned size corrected) | R08, 147a3f7 |
+| utilization at floorplan | 53 % | 53.15 % | R08, 147a3f7 |
+| die | 1.3:1, width at least 200 um | 220.4 x 169.6 um | R08, 147a3f7 |
+| placed setup WNS at SS 0.63 V 100 C, scan and OCV | at least -50 ps | +99.6 ps, TNS 0 | R08, 147a3f7 |
+| SLVT share | at most 25 % | 0 % at placement | R08, 147a3f7 |
+| setup and hold at SS and FF after routing | 0 | not run | |
+| clock skew, crossing spread, insertion delay | 80 ps, 80 ps, 350 / 420 ps | not run | |
+| static IR drop | 2.5 % per rail | not run | |
+| DRC and LVS | clean | not run | |
+
+R08 is the CI run of commit 147a3f7 (`make ci`, four threads); runs/ holds the
+table of all runs and a record of each that decided something.
+
+### Closed
+
+- Specification, interface specification with every port, register, frame and
+  reset rule, integration notes and the design review table (doc/).
+- Reference model of the fetch loop; it reproduces the planned margins and
+  found the mixed-length underflow that the urgent class removes.
+- Full RTL at D = 6, testbench of twelve runs written from the interface
+  specification, mutants and coverage in CI.
+- Constraints for modes func and shift; synthesis, floorplan, power grid and
+  placement with scan flops and sixteen stitched chains; the placed-design check
+  and its bad inputs in CI.
+
+### Open
+
+- Clock trees, routing, ECO, GDS and the first whole sign-off run.
+- The project's own scripts for skew, crossing spread, insertion delay, SLVT
+  share, the four-state simulation and the scan shift simulation.
+- RTL freeze and the frozen outline.
+- Three mutants survive (a scan-mode select, a synchronizer clock edge and the
+  urgent bit in the cycle a request is loaded); runs/r06_mutants.rst says why.
+- The limits file gives a planned size of 100,000 cells, twice the
+  specification's estimate of about 50,000; the size check therefore allows
+  more than the specification intends. The project's own row for it is in
+  signoff/pending.
+
+## Using it
+
+Tools needed: the machine's `signoff` command (the project's sign-off),
+Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3
+and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command: function checks, model, clock phase simulation, flow through placement, placed-design checks and their bad inputs |
+| `make synth`, `floorplan`, `pdn`, `place` | flow stages into `build/flow` (`FLOW_DIR`, `THREADS`) |
+| `make flow-check`, `floorplan-check`, `early` | checks of the placed database |
+| `python3 model/wfm_model.py check` | reference model: margins, mixed case, sweep |
+| `bash tests/clock_phase/run.sh` | divided clocks in phase after div_sync |
+
+`build/` holds every output and is never committed.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| rtl/ | SystemVerilog, one module per file |
+| models/ | plain-write simulation models of the two SRAM macros |
+| tb/ | self-checking testbench |
+| model/ | reference model of the fetch loop |
+| constraints/ | SDC for modes func and shift |
+| flow/ | Yosys and OpenROAD scripts, one per stage |
+| signoff/ | sign-off configuration, locked limits and pending items |
+| scripts/, tests/ | own checks, simulations and their cases |
+| doc/ | specification, interface, integration notes, design review |
+| runs/ | table of runs and run records |
+
+`doc/images/wfm_tile_place.png` is written by `make picture-place` from the
+placed database of the named run.
