@@ -80,10 +80,16 @@ set_false_path -hold -from [existing clocks clk_ring] -to [existing clocks clk_c
 set_false_path -hold -from [existing clocks clk_core] -to [existing clocks clk_ring]
 
 # SCAN PORTS
-# The scan ports carry no data in this mode. They are timed against clk_core
-# like any other port, so that the chain ends stay close to their pins.
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 500 [existing ports scan_in*]
-set_input_delay {*}$outside -min 0 [existing ports scan_in*]
-set_output_delay {*}$outside -max 500 [existing ports scan_out*]
-set_output_delay {*}$outside -min 0 [existing ports scan_out*]
+# The scan ports carry no data in this mode. Each chain stays inside one
+# clock, so its ports are timed against that clock like any other port:
+# chains 0 to 10 on clk_core, 11 to 13 on clk_half, 14 on clk_quarter and 15
+# on clk_ring, as the placement stage stitches them.
+foreach {clock first last} {clk_core 0 10 clk_half 11 13 clk_quarter 14 14 clk_ring 15 15} {
+    set outside [at_mean_arrival $clock]
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        set_input_delay {*}$outside -max 500 [existing ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0 [existing ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -max 500 [existing ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0 [existing ports "scan_out\[$chain\]"]
+    }
+}

@@ -206,6 +206,9 @@ The tile's clk_half and clk_quarter rise on clk_core edges fixed by div_sync:
 * clk_half and clk_quarter rise together on edge S+1;
 * clk_half then rises on S+1+2k and clk_quarter on S+1+4k.
 
+A div_sync held high for several clk_core cycles during reset loads the
+counter on each of them, so the last one sets the phase.
+
 All div_sync pulses that the chip sends must be a multiple of four clk_core
 cycles apart. A tile that is reset alone and takes a later pulse then keeps its
 phase with the tiles that kept running, which ignore the pulse. A pulse at any
@@ -359,7 +362,10 @@ cycle later, with hop decremented. A frame for this tile is held whole, the
 access is made, and the frame is then sent on with hop 0xFF, the status set
 and, for a read, the data bytes replaced. Any frame of another length that is
 addressed to this tile is dropped. A frame that starts while the tile is
-sending its own response is dropped.
+sending its own response is dropped, and so is a second frame for this tile
+that arrives while the tile still holds one. Frames for other nodes pass
+through while the tile holds a frame, and the held frame is sent once the ring
+input has been idle for a cycle.
 
 Status register
 ~~~~~~~~~~~~~~~

@@ -126,15 +126,16 @@ foreach flop $scan_flops {
   dict lappend members [dict get $domain_of $name] [list $name $x $y]
 }
 
-set chains_of [dict create]
-set assigned 0
-foreach clock $clocks {
-  set share [expr {max(1, round(double($chain_count) * [llength [dict get $members $clock]] / [llength $scan_flops]))}]
-  dict set chains_of $clock $share
-  incr assigned $share
+# The share of chains is fixed, so that the constraints can time each chain's
+# scan ports against its own clock in mode func: chains 0 to 10 are on
+# clk_core, 11 to 13 on clk_half, 14 on clk_quarter and 15 on clk_ring. It
+# follows the scan register counts (10,970, 1,744, 160 and 184 at D = 6).
+set chains_of [dict create clk_core 11 clk_half 3 clk_quarter 1 clk_ring 1]
+if {[tcl::mathop::+ {*}[dict values $chains_of]] != $chain_count} {
+  error "scan: the chain shares do not add up to $chain_count"
 }
-dict incr chains_of clk_core [expr {$chain_count - $assigned}]
 
+# Inside each clock, the chain with the northmost head takes the lowest port.
 set chains {}
 foreach clock $clocks {
   set flops [lsort -integer -decreasing -index 2 [dict get $members $clock]]
@@ -148,11 +149,6 @@ foreach clock $clocks {
     lappend chains [list $clock [concat $outward $back]]
   }
 }
-
-# Chain 0 takes the northmost head, to match the pin order on the west edge.
-set chains [lsort -integer -decreasing -command {apply {{a b} {
-  expr {[lindex [lindex $a 1] 0 2] - [lindex [lindex $b 1] 0 2]}
-}}} $chains]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $flow_dir/reports/4_scan_chains.rpt w]

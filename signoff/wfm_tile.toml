@@ -42,3 +42,24 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_cdc.request", "u_ring_cdc.acknowledge"]
+reason = "four-phase handshake of the ring crossing; each level passes a two-stage synchronizer on the other side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "asynchronous resets, asserted at the pin and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_op", "access_addr", "access_wdata"]
+reason = "held by the ring node while its request is up; the core side uses them only after it has seen the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata"]
+reason = "held by the core side while its acknowledge is up; the ring node loads it only after it has seen the synchronized acknowledge"
