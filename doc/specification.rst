@@ -313,8 +313,31 @@ old figure.
 
 At D = 6 the cell area at synthesis is 7,162 um2 and the macros take
 12,640 um2. At 53 % utilization and 1.3:1 the die is 220.4 x 169.6 um
-(37,377 um2), and the east column beside the last bank is 34.9 um wide, above
-the 14 um tap floor. These figures follow the RTL until it is frozen.
+(37,376 um2), and the east column beside the last bank is 34.9 um wide, above
+the 14 um tap floor.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 147a3f7's sources (run R08). The outline is fixed
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 220.428 x 169.560 um
+   * - die area
+     - 37,376 um2
+   * - core
+     - 220.428 x 169.020 um
+   * - utilization at floorplan
+     - 53.15 % (7,162 um2 of cells at synthesis and 12,640 um2 of macros)
+
+From here on an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit and in the run records.
 
 Clocks
 ------
