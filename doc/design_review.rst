@@ -52,8 +52,8 @@ model command or flow run that covers the case.
        again and the FIFO took it twice for one credit.
      - A bank masks an engine it has just granted for the two cycles until the
        engine's next request reaches the bank.
-     - ``+test=single`` (one and two engines, each word exactly once in the
-       stream)
+     - ``+test=single_fetch`` (one and two engines, each word exactly once in
+       the stream)
    * - DR-5
      - serious
      - Commands for all engines in clk_quarter cycle k and the strobe in
@@ -70,7 +70,7 @@ model command or flow run that covers the case.
        so every clk_quarter to clk_half path was timed 1 ns optimistic.
      - The divider counts down (11, 10, 01, 00), so both divided clocks rise
        together at the wrap.
-     - ``+test=phase``; the clock phase simulation
+     - ``+test=dividers``; the clock phase simulation
    * - DR-7
      - serious
      - result_out timed from the clk_core pin left 420 ps, and a second stage
@@ -88,7 +88,7 @@ model command or flow run that covers the case.
        synchronizer. While the core side is in reset the ring node answers
        frames addressed to it with a failed status and clears its side of the
        crossing.
-     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=resets``
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=min_resets``
    * - DR-9
      - moderate
      - The kit's SRAM models OR each write into an array that starts unknown,
@@ -107,8 +107,9 @@ model command or flow run that covers the case.
        written reason, the bypass legs are taken from a point that matches the
        divider delay, and the clk_ring tree is built to the clk_core
        insertion.
-     - skew, crossing-spread and insertion scripts at SS and FF in both modes;
-       not run yet
+     - skew, crossing-spread and insertion scripts at SS and FF in both modes
+       (``make own-checks``); first figures on the clock-tree database in run
+       R09, where skew in mode shift (107.6 ps) and insertion delay still miss
    * - DR-11
      - moderate
      - On a 206 um die, 9 um channels left under 14 um for the east column,
@@ -137,6 +138,7 @@ model command or flow run that covers the case.
      - The interface specification requires every div_sync pulse to be a
        multiple of four clk_core cycles after the first. A tile that follows
        a later pulse then keeps the common phase.
-     - ``+test=phase`` (second pulse with only this tile in reset, against a
-       reference divider that kept running; the bench asserts its own pulse
-       spacing)
+     - ``+test=dividers`` (second pulse with only this tile in reset, against
+       a reference divider that kept running; the bench asserts its own pulse
+       spacing); the clock phase simulation, which fails when the second pulse
+       is 901 cycles after the first
