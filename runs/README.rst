@@ -101,8 +101,29 @@ run follows the table.
      -
      - 45,863
      - 8,436
+   * - R09 clock trees, global route
+     - 325c951
+     - global route
+     - -555.1
+     - -118,324
+     - +7.8 SS, -6.7 FF
+     - yes, after repair
+     -
+     - 60,647 (19,435 buffers)
+     - 10,230
+   * - R10 crossings, placement
+     - 10466bc
+     - placement
+     - +104.5
+     - 0
+     - not run
+     - not measured
+     -
+     - 45,862
+     - 8,436
 
 Records: ``r01_model_margins.rst``, ``r02_depth.rst``, ``r03_placement_density.rst``,
-``r06_mutants.rst``, ``r07_supply_pins.rst``. R08 repeated R05's placement
+``r06_mutants.rst``, ``r07_supply_pins.rst``, ``r09_clock_trees.rst``,
+``r10_crossings.rst``. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and
 97.4 % branch coverage, and 27 of 30 and 20 of 20 mutants caught.

@@ -16,11 +16,13 @@ end of the macro band, four facing bank pairs, logic above and below.
 
 ## Status
 
-The RTL, testbench, reference model, constraints and flow through placement
-are in place, and CI is green on them. Clock trees, routing, GDS and sign-off
-are being brought up and are not part of these figures. **The design is not
+The RTL is frozen (specification, section RTL freeze). RTL, testbench,
+reference model, constraints and the flow through placement are complete and
+CI is green on them. Clock trees and global routing run; detailed routing, GDS
+and the first whole sign-off run have not finished yet. **The design is not
 signed off**: only a `SIGNOFF PASS` from a whole `make signoff` run counts, and
-none has been made.
+none has been made. The design is one level, so sign-off's timing is the flat
+timing.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -32,16 +34,22 @@ none has been made.
 | mutants caught | 85 % general, 70 % control | 90 % (27 of 30), 100 % (20 of 20) | R08, 147a3f7 |
 | placed cells, taps and fill aside | about 50,000 planned | 45,863 at D = 6 (planned size corrected) | R08, 147a3f7 |
 | utilization at floorplan | 53 % | 53.15 % | R08, 147a3f7 |
-| die | 1.3:1, width at least 200 um | 220.4 x 169.6 um | R08, 147a3f7 |
+| die | 1.3:1, width at least 200 um | 220.4 x 169.6 um, 37,376 um2 | R08, 147a3f7 |
 | placed setup WNS at SS 0.63 V 100 C, scan and OCV | at least -50 ps | +99.6 ps, TNS 0 | R08, 147a3f7 |
-| SLVT share | at most 25 % | 0 % at placement | R08, 147a3f7 |
-| setup and hold at SS and FF after routing | 0 | not run | |
-| clock skew, crossing spread, insertion delay | 80 ps, 80 ps, 350 / 420 ps | not run | |
+| crossings of clock domains | every one listed | pass on the placed database | R10, 10466bc |
+| SLVT share | at most 25 % | 0.4 % after clock trees | R09, 325c951 |
+| skew inside each clock | 80 ps | 107.6 ps (scan_clk, SS), estimated parasitics | R09, 325c951 |
+| launch and capture spread | 80 ps | 80.7 ps (shift, SS), estimated parasitics | R09, 325c951 |
+| insertion delay, SS | 350 / 420 ps | 475 / 486 / 438 ps (core / half / quarter) | R09, 325c951 |
+| setup WNS at global route, SS | 0 | -555 ps after repair | R09, 325c951 |
+| hold, SS and FF, routed | 0 | not run | |
 | static IR drop | 2.5 % per rail | not run | |
 | DRC and LVS | clean | not run | |
 
-R08 is the CI run of commit 147a3f7 (`make ci`, four threads); runs/ holds the
-table of all runs and a record of each that decided something.
+R08 is the CI run of commit 147a3f7 (`make ci`, four threads), R09 the first
+clock-tree and global-route run, R10 the crossing search on the placed
+database; runs/ holds the table of all runs and a record of each that decided
+something. Figures of R09 are estimates: the SRAM views are typical only.
 
 ### Closed
 
@@ -49,23 +57,27 @@ table of all runs and a record of each that decided something.
   reset rule, integration notes and the design review table (doc/).
 - Reference model of the fetch loop; it reproduces the planned margins and
   found the mixed-length underflow that the urgent class removes.
-- Full RTL at D = 6, testbench of twelve runs written from the interface
-  specification, mutants and coverage in CI.
+- Full RTL at D = 6, frozen; testbench of twelve runs written from the
+  interface specification; coverage and mutants in CI.
 - Constraints for modes func and shift; synthesis, floorplan, power grid and
   placement with scan flops and sixteen stitched chains; the placed-design check
   and its bad inputs in CI.
+- The project's own checks (skew, crossing spread, insertion delay, SLVT share,
+  four-state simulation, scan shift simulation), each seen to fail on its bad
+  input (`make own-checks-negative`).
 
 ### Open
 
-- Clock trees, routing, ECO, GDS and the first whole sign-off run.
-- The project's own scripts for skew, crossing spread, insertion delay, SLVT
-  share, the four-state simulation and the scan shift simulation.
-- RTL freeze and the frozen outline.
+- Clock trees miss the insertion limits by about 120 ps at SS and the skew
+  limit in mode shift; global routing leaves overflow and -555 ps of setup
+  after repair, with about 19,000 buffers, most of them for hold. Detailed
+  routing, ECO, GDS and the first whole `make signoff` are still to run.
+  signoff/pending lists each miss with its figure.
 - Three mutants survive (a scan-mode select, a synchronizer clock edge and the
   urgent bit in the cycle a request is loaded); runs/r06_mutants.rst says why.
 - The limits file gives a planned size of 100,000 cells, twice the
-  specification's estimate of about 50,000; the size check therefore allows
-  more than the specification intends. The project's own row for it is in
+  specification's estimate of about 50,000, so the size check allows more than
+  the specification intends. The project's own row for it is in
   signoff/pending.
 
 ## Using it
@@ -79,6 +91,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make ci` | the test command: function checks, model, clock phase simulation, flow through placement, placed-design checks and their bad inputs |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages into `build/flow` (`FLOW_DIR`, `THREADS`) |
 | `make flow-check`, `floorplan-check`, `early` | checks of the placed database |
+| `make cts`, `route`, `eco`, `finish` | clock trees, routing, ECO stage, final netlist and GDS |
+| `make signoff` | rebuild from a clean `build/flow` to GDS, then `signoff run signoff/wfm_tile.toml` and the own checks |
+| `make own-checks`, `own-checks-negative` | the project's own checks, and each on its bad input |
 | `python3 model/wfm_model.py check` | reference model: margins, mixed case, sweep |
 | `bash tests/clock_phase/run.sh` | divided clocks in phase after div_sync |
 
