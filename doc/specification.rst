@@ -15,7 +15,7 @@ readout result bus passes through the tile from south to north in two
 clk_core stages.
 
 Ports, registers, frame format, latencies and reset behaviour as seen from
-outside are given in the interface specification (doc/interface.rst). This
+outside are given in the interface specification. This
 document describes how the block is built.
 
 Units

@@ -122,8 +122,6 @@ run follows the table.
      - 45,862
      - 8,436
 
-Records: ``r01_model_margins.rst``, ``r02_depth.rst``, ``r03_placement_density.rst``,
-``r06_mutants.rst``, ``r07_supply_pins.rst``, ``r09_clock_trees.rst``,
-``r10_crossings.rst``. R08 repeated R05's placement
+Each record is the file of its run's number in this folder. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and
 97.4 % branch coverage, and 27 of 30 and 20 of 20 mutants caught.

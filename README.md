@@ -74,7 +74,7 @@ something. Figures of R09 are estimates: the SRAM views are typical only.
   routing, ECO, GDS and the first whole `make signoff` are still to run.
   signoff/pending lists each miss with its figure.
 - Three mutants survive (a scan-mode select, a synchronizer clock edge and the
-  urgent bit in the cycle a request is loaded); runs/r06_mutants.rst says why.
+  urgent bit in the cycle a request is loaded); the run record R06 says why.
 - The limits file gives a planned size of 100,000 cells, twice the
   specification's estimate of about 50,000, so the size check allows more than
   the specification intends. The project's own row for it is in
