@@ -1,0 +1,457 @@
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir/reports
+
+read_kit {SS FF}
+read_db $flow_dir/4_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+read_sdc constraints/wfm_tile_func.sdc
+# The scan enable stays free, as in placement, so that shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+source $rc_script
+set_wire_rc -clock -layer $clock_layer_bottom
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+
+# CLOCK CELLS
+set root_buffer_cell BUFx12_ASAP7_75t_L
+set tree_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set delay_cell BUFx2_ASAP7_75t_L
+
+proc new_cell {master_name name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# CLK_CORE ROOT
+# The pin at the south centre drives one root buffer. Its net clocks the
+# divider, the divider's reset synchronizer and div_sync register, the test
+# legs of the three clock muxes through a delay that stands for the divider's
+# clock-to-output, and the delay at the head of the core tree.
+set clock_port [$block findBTerm clk_core]
+set port_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set root_x [expr {double([$pin_box xCenter]) / $dbu}]
+set root_y 1.0
+
+set divider_patterns {
+  u_clock_reset.div_sync_sampled*
+  u_clock_reset.u_divider_reset_sync.*
+  u_clock_reset.u_half_mux.clk_func*
+  u_clock_reset.u_quarter_mux.clk_func*
+}
+set divider_pins {}
+set test_pins {}
+set sram_pins {}
+set core_pins {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $iterm
+    continue
+  }
+  set divider 0
+  foreach pattern $divider_patterns {
+    if {[string match $pattern $name]} {
+      set divider 1
+    }
+  }
+  if {$divider} {
+    lappend divider_pins $iterm
+  } elseif {[string match u_clock_reset.u_*_mux.u_mux $name]} {
+    lappend test_pins $iterm
+  } else {
+    lappend core_pins $iterm
+  }
+}
+if {[llength $divider_pins] != 5 || [llength $test_pins] != 3 || [llength $sram_pins] != 10} {
+  error "clock root: expected 5 divider registers, 3 mux legs and 10 macros on clk_core, found\
+    [llength $divider_pins], [llength $test_pins] and [llength $sram_pins]"
+}
+puts "clock root: [llength $core_pins] core tree sinks, [llength $sram_pins] macro clock pins held back"
+
+set root_net [new_net clk_core_root]
+set test_net [new_net clk_core_test]
+set core_net [new_net clk_core_tree]
+
+set root_buffer [new_cell $root_buffer_cell u_clock_root $root_x $root_y]
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $root_net
+
+set core_delay [new_cell $delay_cell u_clock_core_delay [expr {$root_x + 2.0}] $root_y]
+[$core_delay findITerm A] connect $root_net
+[$core_delay findITerm Y] connect $core_net
+
+set test_delay [new_cell $delay_cell u_clock_test_delay [expr {$root_x - 2.0}] $root_y]
+[$test_delay findITerm A] connect $root_net
+[$test_delay findITerm Y] connect $test_net
+
+foreach iterm $divider_pins {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+foreach iterm $test_pins {
+  $iterm disconnect
+  $iterm connect $test_net
+}
+foreach iterm $core_pins {
+  $iterm disconnect
+  $iterm connect $core_net
+}
+
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off here and joined to
+# the register tree once it is built.
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+
+# DIVIDER PLACEMENT
+# The divider registers, the bypass muxes and the gates in front of the
+# registers move beside the root buffer, so that the divided trees start
+# right at the pin.
+set divider_cells {}
+foreach iterm [concat $divider_pins $test_pins] {
+  lappend divider_cells [$iterm getInst]
+}
+foreach iterm $divider_pins {
+  set d_net [[[$iterm getInst] findITerm D] getNet]
+  foreach driver [$d_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend divider_cells [$driver getInst]
+    }
+  }
+}
+foreach mux_name {u_half_mux u_quarter_mux} {
+  set a1_net [[[$block findInst u_clock_reset.$mux_name.u_mux] findITerm A1] getNet]
+  foreach driver [$a1_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend divider_cells [$driver getInst]
+    }
+  }
+}
+set index 0
+foreach inst [lsort -unique $divider_cells] {
+  set x [expr {$root_x - 6.0 + 1.5 * ($index % 8)}]
+  set y [expr {1.0 + 0.27 * (1 + $index / 8)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr index
+}
+
+# DIVIDED CLOCK DRIVERS
+# The bypass muxes and the inverters behind the divider registers are single
+# drive cells from the wrappers and the netlist. They are sized up, and each
+# mux gets a strong buffer beside it, because the tree builder puts the first
+# buffer of a tree at the centre of its sinks, far from the mux.
+proc add_delay {net cell {label delay}} {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set name [$net getName]
+  set index 0
+  while {[$::block findInst ${name}_${label}_$index] ne "NULL"} {
+    incr index
+  }
+  lassign [$driver getLocation] x y
+  set inst [new_cell $cell ${name}_${label}_$index [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  set delayed [new_net ${name}_${label}ed_$index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delayed
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $delayed
+  return $delayed
+}
+
+foreach mux_name {u_half_mux u_quarter_mux u_ring_mux} {
+  set mux [$block findInst u_clock_reset.$mux_name.u_mux]
+  $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
+  set a1_net [[$mux findITerm A1] getNet]
+  foreach driver [$a1_net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "INVx1_ASAP7_75t_L"} {
+      [$driver getInst] swapMaster [$db findMaster INVx3_ASAP7_75t_L]
+    }
+  }
+  add_delay [[$mux findITerm Y] getNet] $root_buffer_cell drive
+}
+
+detailed_placement
+
+# CLOCK TREES
+# The wires are estimated as M5, on which the trees are routed, instead of
+# the kit's average clock wire. The builder still balances the branches
+# under the root with delay buffers of its own, and those on the divider
+# branch are taken out below. The roots are balanced by hand after that.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $root_buffer_cell -buf_list $tree_buffer_cells \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -delay_buffer_derate 0
+set_propagated_clock [all_clocks]
+
+# DIVIDER BRANCH
+# The tree builder puts a small tree of its own on the root net and delays
+# the divider registers and the test delay to the latency of the core tree,
+# which would start the divided trees a whole core insertion late. The
+# registers and both delays go back onto the root, the mux legs onto the test
+# delay, and the buffers that served them alone are removed.
+proc branch_drivers {iterm stop_nets} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [lsearch -exact $stop_nets [$net getName]] < 0} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
+set delay_inputs [list [$test_delay findITerm A] [$core_delay findITerm A]]
+set branch_buffers {}
+foreach iterm [concat $divider_pins $test_pins $delay_inputs] {
+  lappend branch_buffers {*}[branch_drivers $iterm {clk_core_root clk_core_test}]
+}
+set branch_buffers [lsort -unique $branch_buffers]
+foreach iterm $delay_inputs {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+foreach iterm $divider_pins {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+foreach iterm $test_pins {
+  $iterm disconnect
+  $iterm connect $test_net
+}
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  set kept {}
+  foreach inst $branch_buffers {
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set changed 1
+    } else {
+      lappend kept $inst
+    }
+  }
+  set branch_buffers $kept
+}
+puts "divider branch: $removed buffers removed, [llength $branch_buffers] shared with other sinks"
+
+# MACRO CLOCK PINS
+# Each macro clock pin joins the net of the nearest buffer that drives
+# registers of the core tree. A leaf belongs to the core tree when its
+# buffers lead back to clk_core_tree without passing a clock gate.
+proc on_core_tree {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getName] eq "clk_core_tree"} {
+      return 1
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {![on_core_tree $net]} {
+    continue
+  }
+  set driver {}
+  set register_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      incr register_loads
+    }
+  }
+  if {$register_loads > 0 && $driver ne {}} {
+    lappend leaf_nets [list $net {*}[$driver getLocation]]
+  }
+}
+puts "macro clock: [llength $leaf_nets] leaf nets on the core tree"
+foreach iterm $sram_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  foreach leaf $leaf_nets {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  lassign $best distance net
+  $iterm connect $net
+  puts [format "macro clock: %s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$net getName] [expr {$distance / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# ROOT BALANCE
+# The divided trees start a clock-to-output after the root, and the trees
+# differ in depth. Each root that is early against the latest of clk_core,
+# clk_half and clk_quarter gets delay cells until their mean arrivals at the
+# slow corner agree within 10 ps, a little over half the step of one delay
+# cell, so that the roots never chase each other.
+set ::clock_tree_built 1
+set balance_tolerance 10.0
+
+# The late latency of a divided clock follows a false path through the mux
+# in the timer, 300 ps or more beyond the real one. Roots are therefore
+# balanced on the early arrivals, scaled back by the early derate.
+proc slow_mean {clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+    if {[dict exists $found [list $clock SS rise]]} {
+      set total [expr {$total + [dict get $found [list $clock SS rise]]}]
+      incr count
+    }
+  }
+  return [expr {1e12 * $total / $count / 0.95}]
+}
+
+proc pin_arrival {pin_name clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::edges [lindex [[get_pins $pin_name] vertices] 0] rise min]
+  if {![dict exists $found [list $clock SS rise]]} {
+    error "root balance: no $clock arrival at $pin_name"
+  }
+  return [expr {1e12 * [dict get $found [list $clock SS rise]] / 0.95}]
+}
+
+set roots [dict create \
+  clk_core $core_net \
+  clk_half [[[$block findInst u_clock_reset.u_half_mux.u_mux] findITerm Y] getNet] \
+  clk_quarter [[[$block findInst u_clock_reset.u_quarter_mux.u_mux] findITerm Y] getNet]]
+for {set round 0} {$round < 40} {incr round} {
+  set means {}
+  dict for {clock net} $roots {
+    dict set means $clock [slow_mean $clock]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "root balance $round: $means"
+  set changed 0
+  dict for {clock mean} $means {
+    if {$latest - $mean > $balance_tolerance} {
+      dict set roots $clock [add_delay [dict get $roots $clock] $delay_cell]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+# SHIFT MODE LEGS
+# In shift the bypass legs replace the divider, so the test delay is
+# lengthened until the test legs see clk_core when the divider outputs would
+# change. The ring tree is then delayed to the mean of the core tree, as
+# every scan_clk sink must land with the rest.
+set test_root $test_net
+for {set round 0} {$round < 16} {incr round} {
+  set divider_arrival [pin_arrival u_clock_reset.u_half_mux.u_mux/Y clk_half]
+  set test_arrival [pin_arrival u_clock_reset.u_half_mux.u_mux/B1 clk_core]
+  puts [format "test leg %d: divider output %.1f ps, test leg %.1f ps" $round $divider_arrival $test_arrival]
+  if {$divider_arrival - $test_arrival - 15.0 <= $balance_tolerance} {
+    break
+  }
+  set test_root [add_delay $test_root $delay_cell]
+}
+
+set ring_root [[[$block findInst u_clock_reset.u_ring_mux.u_mux] findITerm Y] getNet]
+for {set round 0} {$round < 40} {incr round} {
+  set ring_shift [expr {[slow_mean clk_ring] - [pin_arrival u_clock_reset.u_ring_mux.u_mux/A1 clk_ring] \
+                          + [pin_arrival u_clock_reset.u_ring_mux.u_mux/B1 clk_core]}]
+  set core_mean [slow_mean clk_core]
+  puts [format "ring tree %d: %.1f ps in shift against %.1f ps for clk_core" $round $ring_shift $core_mean]
+  if {$core_mean - $ring_shift <= $balance_tolerance} {
+    break
+  }
+  set ring_root [add_delay $ring_root $delay_cell]
+}
+
+write_db $flow_dir/5_1_tree.odb
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean arrival of the built trees.
+read_sdc constraints/wfm_tile_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+# The hold buffers of the kit (HB1xp67 to HB4xp67) are barred elsewhere with
+# the other fractional drives. They are released for this repair, because
+# the macro inputs need about 50 ps of hold behind short channel wires.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CLOCK ROUTING RULE
+# Clock nets take double spacing on M5 to M7. Their width stays the default,
+# because the kit's width tables allow only 1, 5, 9 and more times the
+# minimum there, and a double width fails every wire (RECTONLY, WIDTHTABLE).
+# The rule is set after repair, which stops on tree nets that already carry
+# one (ODB-0445).
+create_ndr -name clock_double -spacing {M5:M7 *2}
+assign_ndr -ndr clock_double -all_clocks
+
+# REPORT
+source flow/report.tcl
+estimate_parasitics -placement
+stage_report 5_cts
+
+write_db $flow_dir/5_cts.odb

@@ -1,0 +1,78 @@
+source flow/settings.tcl
+source flow/report.tcl
+set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir/reports
+
+read_kit {SS FF}
+read_db $flow_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/wfm_tile_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $rc_script
+set_wire_rc -clock -layer $clock_layer_bottom
+set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 and clocks M5 to M7. M8 and M9 carry the supply alone.
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top 0.25
+# M2 carries the followpins and the cell pin access, so it is held back more.
+set_global_routing_layer_adjustment M2 0.5
+pin_access
+# The router stops with an error on any overflow left after its iterations.
+if {[catch {global_route -congestion_report_file $flow_dir/reports/6_1_congestion.rpt -verbose} message]} {
+  write_db $flow_dir/6_1_grt_failed.odb
+  error "global route: $message"
+}
+
+# REPAIR ON GLOBAL ROUTE
+# Repair runs on the global route's parasitics. The router is then run again
+# in full rather than incrementally, because the incremental update stops on
+# the clock nets' non-default rule (GRT-0228, an edge usage of 65535).
+estimate_parasitics -global_routing
+stage_report 6_1_grt_before_repair
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+detailed_placement
+check_placement -verbose
+global_connect
+if {[catch {global_route -congestion_report_file $flow_dir/reports/6_1_congestion_repair.rpt -verbose} message]} {
+  write_db $flow_dir/6_1_grt_failed.odb
+  error "global route after repair: $message"
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check is expected to
+# find nothing. It runs all the same, so that a kit that gains rules is seen.
+set antenna_nets [check_antennas -report_file $flow_dir/reports/6_1_antennas.rpt]
+puts "antennas: $antenna_nets nets over the rules"
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  global_connect
+}
+
+estimate_parasitics -global_routing
+stage_report 6_1_grt
+write_db $flow_dir/6_1_grt.odb
+
+# DETAILED ROUTE
+set_thread_count $threads
+detailed_route -output_drc $flow_dir/reports/6_2_route_drc.rpt \
+  -drc_report_iter_step 10 -verbose 1
+
+set markers 0
+if {[file exists $flow_dir/reports/6_2_route_drc.rpt]} {
+  set markers [llength [regexp -all -inline {violation type} [exec cat $flow_dir/reports/6_2_route_drc.rpt]]]
+}
+set report [open $flow_dir/reports/6_2_route.rpt w]
+puts $report "detailed route markers: $markers"
+close $report
+puts "detailed route markers: $markers"
+
+set antenna_nets [check_antennas -report_file $flow_dir/reports/6_2_antennas.rpt]
+puts "antennas after detailed route: $antenna_nets nets over the rules"
+
+write_db $flow_dir/6_route.odb

@@ -1,0 +1,75 @@
+# BACK END INPUTS
+BACKEND_SCRIPTS := flow/report.tcl $(SETTINGS) $(LIBERTY) $(CONSTRAINTS)
+CTS_INPUTS := flow/cts.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
+ROUTE_INPUTS := flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/5_cts.odb
+ECO_INPUTS := flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
+FINISH_INPUTS := flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb
+STREAM_INPUTS := flow/stream.py $(FLOW_DIR)/6_final.def
+
+$(STAMPS)/cts.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),THREADS=$(THREADS))
+
+$(STAMPS)/route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),THREADS=$(THREADS))
+
+$(STAMPS)/eco.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),THREADS=$(THREADS))
+
+$(STAMPS)/finish.sha256: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS),THREADS=$(THREADS))
+
+$(STAMPS)/stream.sha256: $(STREAM_INPUTS) FORCE
+	$(call stamp,$(STREAM_INPUTS),)
+
+# CLOCK TREES
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts.sha256
+	@mkdir -p $(LOGS)
+	timeout $(TIMEOUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+
+# ROUTING
+route: $(FLOW_DIR)/6_route.odb
+
+$(FLOW_DIR)/6_route.odb: $(STAMPS)/route.sha256
+	@mkdir -p $(LOGS)
+	timeout $(TIMEOUT) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+
+# ECO
+eco: $(FLOW_DIR)/6_eco.odb
+
+$(FLOW_DIR)/6_eco.odb: $(STAMPS)/eco.sha256
+	@mkdir -p $(LOGS)
+	timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+
+# FINISHING
+# finish.tcl writes the database, the DEF and the netlist together.
+finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(STAMPS)/finish.sha256
+	@mkdir -p $(LOGS)
+	timeout $(TIMEOUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/stream.sha256
+	@mkdir -p $(LOGS)
+	timeout 1h klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd gds=$@ -rd flow_home=$(FLOW_HOME) \
+	  -r flow/stream.py 2>&1 | tee $(LOGS)/6_stream.log
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/picture.py
+	timeout 30m klayout -zz -rd gds=$< -rd png=$@ -rd flow_home=$(FLOW_HOME) -r flow/picture.py
+
+# SIGN-OFF
+# The configuration reads its files from build/flow, so the rebuild goes
+# there. The project's own checks run after the command has reported, and
+# either failing fails the target.
+SIGNOFF_FLOW_DIR := build/flow
+
+signoff:
+	$(MAKE) clean-flow FLOW_DIR=$(SIGNOFF_FLOW_DIR)
+	$(MAKE) finish FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS)
+	status=0; \
+	timeout 6h signoff run signoff/wfm_tile.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+.PHONY: cts route eco finish signoff
