@@ -444,6 +444,20 @@ east-west on M4 and M6. The pass-through corridor runs north-south over the
 descriptor tables and the engines at the west end, on M5 and M7. Its first
 stage stands at the south edge and its second at the north edge.
 
+Clock trees
+-----------
+
+clk_core enters at the south centre. The divider registers, the divider's
+reset synchronizer and div_sync register hang on the first root buffer, so the
+divided trees start one clock-to-output after the core tree, and the core tree
+carries a matching delay at its root. The SRAM clock pins are joined to the
+register tree after it is built. In mode shift the bypass legs are taken after
+a delay that matches the divider, and the clk_ring tree is built to the
+clk_core insertion. Clock nets route on M5 to M7 with double spacing. The
+plan asked for double width as well, but the kit's M5 to M7 width tables
+allow only 1, 5, 9 and so on times the minimum width, so double width cannot
+pass the router's rules.
+
 Scan
 ----
 

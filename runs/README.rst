@@ -102,15 +102,15 @@ run follows the table.
      - 45,863
      - 8,436
    * - R09 clock trees, global route
-     - 325c951
+     - 10466bc
      - global route
-     - -555.1
-     - -118,324
-     - +7.8 SS, -6.7 FF
-     - yes, after repair
+     - -442.8 before repair
+     - -53,338
+     - -77.3 SS, -90.4 FF
+     - 0
      -
-     - 60,647 (19,435 buffers)
-     - 10,230
+     - 58,264 (17,052 buffers)
+     - 9,956
    * - R10 crossings, placement
      - 10466bc
      - placement
@@ -121,6 +121,16 @@ run follows the table.
      -
      - 45,862
      - 8,436
+   * - R11 clock trees, route
+     - 10466bc
+     - detailed route, stopped
+     - -555.1 at global route
+     - -118,324
+     - +7.8 SS, -6.7 FF
+     - 0
+     - about 18,800, not converged
+     - 60,647 (19,435 buffers)
+     - 10,230
 
 Each record is the file of its run's number in this folder. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and

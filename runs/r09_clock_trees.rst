@@ -1,7 +1,7 @@
 R09: first clock trees and global route
 =======================================
 
-``make route FLOW_DIR=build/flow THREADS=8`` on commit 325c951's flow with the
+``make route FLOW_DIR=build/flow THREADS=8`` on the sources of commit 10466bc with the
 clock-tree, routing and finishing stages under development, D = 6. Figures
 from the stage reports (``5_cts.rpt``, ``6_1_grt_before_repair.rpt``), which
 load both corners in one session, and from ``make own-checks`` on a copy of

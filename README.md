@@ -18,8 +18,8 @@ end of the macro band, four facing bank pairs, logic above and below.
 
 The RTL is frozen (specification, section RTL freeze). RTL, testbench,
 reference model, constraints and the flow through placement are complete and
-CI is green on them. Clock trees and global routing run; detailed routing, GDS
-and the first whole sign-off run have not finished yet. **The design is not
+CI is green on them. Clock trees and global routing run; detailed routing does
+not converge yet, so there is no GDS and no whole sign-off run. **The design is not
 signed off**: only a `SIGNOFF PASS` from a whole `make signoff` run counts, and
 none has been made. The design is one level, so sign-off's timing is the flat
 timing.
@@ -37,19 +37,22 @@ timing.
 | die | 1.3:1, width at least 200 um | 220.4 x 169.6 um, 37,376 um2 | R08, 147a3f7 |
 | placed setup WNS at SS 0.63 V 100 C, scan and OCV | at least -50 ps | +99.6 ps, TNS 0 | R08, 147a3f7 |
 | crossings of clock domains | every one listed | pass on the placed database | R10, 10466bc |
-| SLVT share | at most 25 % | 0.4 % after clock trees | R09, 325c951 |
-| skew inside each clock | 80 ps | 107.6 ps (scan_clk, SS), estimated parasitics | R09, 325c951 |
-| launch and capture spread | 80 ps | 80.7 ps (shift, SS), estimated parasitics | R09, 325c951 |
-| insertion delay, SS | 350 / 420 ps | 475 / 486 / 438 ps (core / half / quarter) | R09, 325c951 |
-| setup WNS at global route, SS | 0 | -555 ps after repair | R09, 325c951 |
+| SLVT share | at most 25 % | 0.4 % after clock trees | R09, 10466bc |
+| skew inside each clock | 80 ps | 107.6 ps (scan_clk, SS), estimated parasitics | R09, 10466bc |
+| launch and capture spread | 80 ps | 80.7 ps (shift, SS), estimated parasitics | R09, 10466bc |
+| insertion delay, SS | 350 / 420 ps | 475 / 486 / 438 ps (core / half / quarter) | R09, 10466bc |
+| clk_core insertion, SS, stage report | 350 ps | 423 ps mean, 467 ps max | R11, 10466bc |
+| setup WNS after clock trees, SS | 0 | -4.4 ps (estimated parasitics) | R11, 10466bc |
+| setup WNS at global route, SS | 0 | -555 ps after repair | R11, 10466bc |
+| detailed route markers | 0 | about 18,800, stopped in iteration 2 | R11, 10466bc |
 | hold, SS and FF, routed | 0 | not run | |
 | static IR drop | 2.5 % per rail | not run | |
 | DRC and LVS | clean | not run | |
 
-R08 is the CI run of commit 147a3f7 (`make ci`, four threads), R09 the first
-clock-tree and global-route run, R10 the crossing search on the placed
+R08 is the CI run of commit 147a3f7 (`make ci`, four threads), R09 and R11
+the clock-tree and routing runs, R10 the crossing search on the placed
 database; runs/ holds the table of all runs and a record of each that decided
-something. Figures of R09 are estimates: the SRAM views are typical only.
+something. Figures after placement are estimates, since the SRAM views are typical only.
 
 ### Closed
 
@@ -68,17 +71,28 @@ something. Figures of R09 are estimates: the SRAM views are typical only.
 
 ### Open
 
-- Clock trees miss the insertion limits by about 120 ps at SS and the skew
-  limit in mode shift; global routing leaves overflow and -555 ps of setup
-  after repair, with about 19,000 buffers, most of them for hold. Detailed
-  routing, ECO, GDS and the first whole `make signoff` are still to run.
-  signoff/pending lists each miss with its figure.
+- Routing does not converge yet: detailed routing was stopped at about 18,800
+  markers (R11), so there is no routed database, GDS, ECO run or sign-off
+  verdict. About 19,000 buffers, most of them hold buffers from repair with
+  both corners in one session, crowd the channels. The run record R11 gives
+  the causes found and the next steps.
+- Clock trees miss the insertion limit on clk_core (423 ps mean at SS against
+  350) and the skew limit in mode shift. The double-width clock rule cannot
+  pass the kit's M5 to M7 width tables, so clock nets keep double spacing only.
+- The div_sync register, which the plan hangs on the root branch, sits about
+  400 ps ahead of the clk_core mean that its port budget counts from. Fixing it
+  takes an RTL change after freeze (a main-tree register ahead of it).
+- The constraints still let the divided clocks' late latency run through the
+  false leg of the bypass mux; a combinational generated clock as master is
+  the next change there.
 - Three mutants survive (a scan-mode select, a synchronizer clock edge and the
   urgent bit in the cycle a request is loaded); the run record R06 says why.
 - The limits file gives a planned size of 100,000 cells, twice the
   specification's estimate of about 50,000, so the size check allows more than
   the specification intends. The project's own row for it is in
   signoff/pending.
+
+signoff/pending lists each miss with its figure.
 
 ## Using it
 
