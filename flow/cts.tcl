@@ -2,7 +2,8 @@ source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
-read_kit {SS FF}
+# The trees are built and balanced at the slow corner alone.
+read_kit SS
 read_db $flow_dir/4_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -17,9 +18,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
 # CLOCK CELLS
+# The tree buffers are SLVT, the fastest flavour, to shorten the insertion
+# delay; they are about 2 % of the cells, against the SLVT share limit of 25 %.
 set root_buffer_cell BUFx12_ASAP7_75t_L
-set tree_buffer_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_buffer_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set delay_cell BUFx2_ASAP7_75t_L
+set isolation_cell BUFx2_ASAP7_75t_L
 
 proc new_cell {master_name name x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
@@ -90,7 +94,9 @@ set root_buffer [new_cell $root_buffer_cell u_clock_root $root_x $root_y]
 [$root_buffer findITerm A] connect $port_net
 [$root_buffer findITerm Y] connect $root_net
 
-set core_delay [new_cell $delay_cell u_clock_core_delay [expr {$root_x + 2.0}] $root_y]
+# The core delay drives the wire to the first buffer of the core tree, which
+# the builder puts at the centre of the core's sinks, so it is a strong cell.
+set core_delay [new_cell $root_buffer_cell u_clock_core_delay [expr {$root_x + 2.0}] $root_y]
 [$core_delay findITerm A] connect $root_net
 [$core_delay findITerm Y] connect $core_net
 
@@ -194,6 +200,48 @@ foreach mux_name {u_half_mux u_quarter_mux u_ring_mux} {
   add_delay [[$mux findITerm Y] getNet] $root_buffer_cell drive
 }
 
+# ROOT REGISTER OUTPUTS
+# The divider registers' outputs are clocks, and the root registers also
+# drive scan inputs and logic far across the core. Every load outside the
+# divider's own cells moves to a buffer beside its register, so that a long
+# wire neither slows a divided clock nor sets the hold of a scan path that
+# starts at the root.
+set divider_names {}
+foreach inst $divider_cells {
+  lappend divider_names [$inst getName]
+}
+set isolated 0
+foreach iterm $divider_pins {
+  set register [$iterm getInst]
+  foreach output [$register getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set far {}
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $divider_names [[$load getInst] getName]] < 0} {
+        lappend far $load
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    set name [$register getName]
+    regsub -all {[^A-Za-z0-9_]} $name _ base
+    set buffer [new_cell $isolation_cell ${base}_isolation [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]]
+    set isolated_net [odb::dbNet_create $block ${base}_isolated]
+    foreach load $far {
+      $load disconnect
+      $load connect $isolated_net
+    }
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm Y] connect $isolated_net
+    incr isolated [llength $far]
+  }
+}
+puts "root registers: $isolated loads moved behind isolation buffers"
+
 detailed_placement
 
 # CLOCK TREES
@@ -203,7 +251,7 @@ detailed_placement
 # branch are taken out below. The roots are balanced by hand after that.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $root_buffer_cell -buf_list $tree_buffer_cells \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -delay_buffer_derate 0
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -delay_buffer_derate 0
 set_propagated_clock [all_clocks]
 
 # DIVIDER BRANCH
@@ -333,8 +381,10 @@ estimate_parasitics -placement
 # The divided trees start a clock-to-output after the root, and the trees
 # differ in depth. Each root that is early against the latest of clk_core,
 # clk_half and clk_quarter gets delay cells until their mean arrivals at the
-# slow corner agree within 10 ps, a little over half the step of one delay
-# cell, so that the roots never chase each other.
+# slow corner agree within 10 ps, about half the step of one delay cell, so
+# that the roots never chase each other. The delay cells are strong buffers,
+# because the core root drives a long wire to the first buffer of its tree,
+# and a weak cell there adds 70 ps at a step.
 set ::clock_tree_built 1
 set balance_tolerance 10.0
 
@@ -380,7 +430,7 @@ for {set round 0} {$round < 40} {incr round} {
   set changed 0
   dict for {clock mean} $means {
     if {$latest - $mean > $balance_tolerance} {
-      dict set roots $clock [add_delay [dict get $roots $clock] $delay_cell]
+      dict set roots $clock [add_delay [dict get $roots $clock] $root_buffer_cell]
       set changed 1
     }
   }
@@ -419,39 +469,5 @@ for {set round 0} {$round < 40} {incr round} {
 
 write_db $flow_dir/5_1_tree.odb
 
-# CONSTRAINTS AFTER THE TREE
-# Port budgets now count from the mean arrival of the built trees.
-read_sdc constraints/wfm_tile_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
-# TIMING REPAIR
-# The hold buffers of the kit (HB1xp67 to HB4xp67) are barred elsewhere with
-# the other fractional drives. They are released for this repair, because
-# the macro inputs need about 50 ps of hold behind short channel wires.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 25
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# CLOCK ROUTING RULE
-# Clock nets take double spacing on M5 to M7. Their width stays the default,
-# because the kit's width tables allow only 1, 5, 9 and more times the
-# minimum there, and a double width fails every wire (RECTONLY, WIDTHTABLE).
-# The rule is set after repair, which stops on tree nets that already carry
-# one (ODB-0445).
-create_ndr -name clock_double -spacing {M5:M7 *2}
-assign_ndr -ndr clock_double -all_clocks
-
-# REPORT
 source flow/report.tcl
-estimate_parasitics -placement
-stage_report 5_cts
-
-write_db $flow_dir/5_cts.odb
+stage_report 5_1_tree

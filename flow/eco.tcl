@@ -1,10 +1,25 @@
+# ECO ON THE ROUTED DATABASE
+# Two passes, each with one corner loaded, as sign-off times them:
+#   ECO_PASS=setup  6_route.odb -> 6_eco_setup.odb  setup at SS
+#   ECO_PASS=hold   6_eco_setup.odb -> 6_eco.odb   hold at FF
+# A pass with nothing to repair passes its database on unchanged.
 source flow/settings.tcl
 source flow/report.tcl
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
-read_kit {SS FF}
-read_db $flow_dir/6_route.odb
+set pass $::env(ECO_PASS)
+set passes {
+  setup {SS max 6_route.odb 6_eco_setup.odb}
+  hold  {FF min 6_eco_setup.odb 6_eco.odb}
+}
+if {![dict exists $passes $pass]} {
+  error "eco: unknown pass '$pass'"
+}
+lassign [dict get $passes $pass] corner side input output
+
+read_kit $corner
+read_db $flow_dir/$input
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/wfm_tile_func.sdc
@@ -18,23 +33,13 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_route.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $flow_dir/6_route.spef
-}
-stage_report 6_eco_before
+write_spef $flow_dir/6_eco_$pass.spef
+read_spef -corner $corner $flow_dir/6_eco_$pass.spef
+stage_report 6_eco_${pass}_before
 
-set violations 0
-foreach corner {SS FF} {
-  foreach side {max min} {
-    if {[worst_slack -corner $corner -$side] < 0.0} {
-      incr violations
-    }
-  }
-}
-if {$violations == 0} {
-  puts "eco: no setup or hold violation left, the routed database passes on unchanged"
-  file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
+if {[worst_slack -corner $corner -$side] >= 0.0} {
+  puts "eco $pass: no violation at $corner, the database passes on unchanged"
+  file copy -force $flow_dir/$input $flow_dir/$output
   exit
 }
 
@@ -47,16 +52,19 @@ foreach inst [$block getInsts] {
 }
 # The clock nets lose their routing rule first, because the incremental
 # global route stops on them otherwise (GRT-0228). Their wires stay as
-# routed, at double width and spacing.
+# routed, at double spacing.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+if {$pass eq "setup"} {
+  repair_design
+  repair_timing -setup -setup_margin 5
+} else {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+}
 detailed_placement
 check_placement -verbose
 
@@ -84,11 +92,12 @@ global_route -end_incremental
 global_connect
 
 set_thread_count $threads
-detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt -verbose 1
+# The router's iterations are bounded as in the routing stage.
+detailed_route -output_drc $flow_dir/reports/6_eco_${pass}_drc.rpt -droute_end_iter 12 -verbose 1
 set markers 0
-if {[file exists $flow_dir/reports/6_eco_drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type} [exec cat $flow_dir/reports/6_eco_drc.rpt]]]
+if {[file exists $flow_dir/reports/6_eco_${pass}_drc.rpt]} {
+  set markers [llength [regexp -all -inline {violation type} [exec cat $flow_dir/reports/6_eco_${pass}_drc.rpt]]]
 }
-puts "eco: detailed route markers: $markers"
+puts "eco $pass: detailed route markers: $markers"
 
-write_db $flow_dir/6_eco.odb
+write_db $flow_dir/$output

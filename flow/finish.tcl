@@ -3,7 +3,7 @@ source flow/report.tcl
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
-read_kit {SS FF}
+read_kit SS
 read_db $flow_dir/6_eco.odb
 set block [ord::get_db_block]
 
@@ -33,16 +33,3 @@ foreach inst [$block getInsts] {
   }
 }
 write_verilog -remove_cells [lsort -unique $removed] $flow_dir/6_final.v
-
-# TIMING ON EXTRACTED PARASITICS
-set ::clock_tree_built 1
-read_sdc constraints/wfm_tile_func.sdc
-set_propagated_clock [all_clocks]
-source $rc_script
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $flow_dir/6_final.spef
-}
-stage_report 6_final

@@ -26,7 +26,7 @@ proc stage_report {stage} {
   puts $report [format "cells           %d (taps, fill and decap aside), %d buffers" $cells $buffers]
   puts $report [format "cell area       %.1f um2" $cell_area]
 
-  foreach corner {SS FF} {
+  foreach corner $::loaded_corners {
     foreach {kind side} {setup max hold min} {
       puts $report [format "%-5s %-3s WNS %8.1f ps  TNS %10.1f ps" $kind $corner \
         [worst_slack -corner $corner -$side] \
@@ -69,7 +69,10 @@ proc stage_report {stage} {
   report_clock_skew -setup >> $::flow_dir/reports/$stage.rpt
   report_checks -path_delay max -group_path_count 5 -format end >> $::flow_dir/reports/$stage.rpt
   report_checks -path_delay min -group_path_count 5 -format end >> $::flow_dir/reports/$stage.rpt
-  report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 >> $::flow_dir/reports/$stage.rpt
-  report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 >> $::flow_dir/reports/$stage.rpt
+  foreach corner $::loaded_corners {
+    foreach side {max min} {
+      report_checks -path_delay $side -corner $corner -fields {slew cap fanout} -digits 1 >> $::flow_dir/reports/$stage.rpt
+    }
+  }
   puts [exec head -30 $::flow_dir/reports/$stage.rpt]
 }

@@ -79,16 +79,15 @@ proc read_kit {{corner_list SS}} {
     # The kit's SIMPLE libraries carry timing groups on output pins, which the
     # timer ignores with one warning each.
     suppress_message STA 1212
-    if {[llength $corner_list] > 1} {
-        define_corners {*}$corner_list
-        foreach corner $corner_list {
-            foreach lib [liberty_files $corner] {
-                read_liberty -corner $corner $lib
-            }
-        }
-    } else {
-        foreach lib [liberty_files $corner_list] {
-            read_liberty $lib
+    # Corners are always named, so that reports can ask for one by name. A
+    # session loads one corner wherever a divided clock's latency matters:
+    # with both loaded, the fast corner gets the slow latency up to the
+    # divider and shows hold misses that a one-corner analysis does not.
+    set ::loaded_corners $corner_list
+    define_corners {*}$corner_list
+    foreach corner $corner_list {
+        foreach lib [liberty_files $corner] {
+            read_liberty -corner $corner $lib
         }
     }
     set_thread_count $::threads

@@ -1,9 +1,9 @@
 # BACK END INPUTS
 BACKEND_SCRIPTS := flow/report.tcl $(SETTINGS) $(LIBERTY) $(CONSTRAINTS)
-CTS_INPUTS := flow/cts.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
+CTS_INPUTS := flow/cts.tcl flow/cts_repair.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/5_cts.odb
 ECO_INPUTS := flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
-FINISH_INPUTS := flow/finish.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb
+FINISH_INPUTS := flow/finish.tcl flow/final_report.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb
 STREAM_INPUTS := flow/stream.py $(FLOW_DIR)/6_final.def
 
 $(STAMPS)/cts.sha256: $(CTS_INPUTS) FORCE
@@ -26,7 +26,10 @@ cts: $(FLOW_DIR)/5_cts.odb
 
 $(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(LOGS)
-	timeout $(TIMEOUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+	timeout $(TIMEOUT) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_1_tree.log
+	for pass in slow fast final; do \
+	  REPAIR_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/5_cts_$$pass.log; \
+	done
 
 # ROUTING
 route: $(FLOW_DIR)/6_route.odb
@@ -40,7 +43,9 @@ eco: $(FLOW_DIR)/6_eco.odb
 
 $(FLOW_DIR)/6_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
-	timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+	for pass in setup hold; do \
+	  ECO_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_$$pass.log; \
+	done
 
 # FINISHING
 # finish.tcl writes the database, the DEF and the netlist together.
@@ -49,6 +54,9 @@ finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(STAMPS)/finish.sha256
 	@mkdir -p $(LOGS)
 	timeout $(TIMEOUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+	for corner in SS FF; do \
+	  REPORT_CORNER=$$corner timeout $(TIMEOUT) $(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOGS)/6_final_$$corner.log; \
+	done
 
 $(FLOW_DIR)/6_final.gds: $(STAMPS)/stream.sha256
 	@mkdir -p $(LOGS)
@@ -66,10 +74,11 @@ SIGNOFF_FLOW_DIR := build/flow
 
 signoff:
 	$(MAKE) clean-flow FLOW_DIR=$(SIGNOFF_FLOW_DIR)
-	$(MAKE) finish FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS)
+	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.gds FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS)
 	status=0; \
 	timeout 6h signoff run signoff/wfm_tile.toml -j $(THREADS) || status=1; \
 	$(MAKE) own-checks FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
+	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.png FLOW_DIR=$(SIGNOFF_FLOW_DIR) || status=1; \
 	exit $$status
 
 .PHONY: cts route eco finish signoff

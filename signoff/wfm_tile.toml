@@ -43,6 +43,15 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# REGISTERS CLOCKED APART
+# The div_sync sampling register restarts the clock divider, so the clock
+# trees put it on the root branch beside the divider registers (specification,
+# section Clock trees), about a core insertion ahead of the clk_core mean that
+# the div_sync input budget counts from.
+[[timing.offset]]
+name = ["u_clock_reset.div_sync_sampled*"]
+reason = "div_sync sampling register on the clock root beside the divider it restarts, ahead of the core tree by design"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
