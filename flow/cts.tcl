@@ -381,16 +381,14 @@ estimate_parasitics -placement
 # The divided trees start a clock-to-output after the root, and the trees
 # differ in depth. Each root that is early against the latest of clk_core,
 # clk_half and clk_quarter gets delay cells until their mean arrivals at the
-# slow corner agree within 10 ps, about half the step of one delay cell, so
-# that the roots never chase each other. The delay cells are strong buffers,
-# because the core root drives a long wire to the first buffer of its tree,
-# and a weak cell there adds 70 ps at a step.
+# slow corner agree within 10 ps, or within half the step of one delay cell.
+# The delay cells are strong buffers, because the core root drives a long
+# wire to the first buffer of its tree, and a weak cell there adds 70 ps at a
+# step.
 set ::clock_tree_built 1
 set balance_tolerance 10.0
 
-# The late latency of a divided clock follows a false path through the mux
-# in the timer, 300 ps or more beyond the real one. Roots are therefore
-# balanced on the early arrivals, scaled back by the early derate.
+# Roots are balanced on the early arrivals, scaled back by the early derate.
 proc slow_mean {clock} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -420,23 +418,34 @@ set roots [dict create \
   clk_core $core_net \
   clk_half [[[$block findInst u_clock_reset.u_half_mux.u_mux] findITerm Y] getNet] \
   clk_quarter [[[$block findInst u_clock_reset.u_quarter_mux.u_mux] findITerm Y] getNet]]
+set steps [dict create clk_core 22.0 clk_half 22.0 clk_quarter 22.0]
+set previous {}
 for {set round 0} {$round < 40} {incr round} {
   set means {}
   dict for {clock net} $roots {
     dict set means $clock [slow_mean $clock]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
   puts "root balance $round: $means"
-  set changed 0
+  if {$previous ne {}} {
+    lassign $previous clock before
+    dict set steps $clock [expr {[dict get $means $clock] - $before}]
+  }
+  # Only the earliest root is delayed, and only while one more step brings
+  # it nearer the latest, so the spread shrinks every round and the roots
+  # cannot chase each other.
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest {}
   dict for {clock mean} $means {
-    if {$latest - $mean > $balance_tolerance} {
-      dict set roots $clock [add_delay [dict get $roots $clock] $root_buffer_cell]
-      set changed 1
+    if {$earliest eq {} || $mean < [dict get $means $earliest]} {
+      set earliest $clock
     }
   }
-  if {!$changed} {
+  set gap [expr {$latest - [dict get $means $earliest]}]
+  if {$gap <= $balance_tolerance || $gap < [dict get $steps $earliest] / 2.0} {
     break
   }
+  set previous [list $earliest [dict get $means $earliest]]
+  dict set roots $earliest [add_delay [dict get $roots $earliest] $root_buffer_cell]
 }
 
 # SHIFT MODE LEGS

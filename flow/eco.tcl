@@ -1,6 +1,6 @@
 # ECO ON THE ROUTED DATABASE
 # Two passes, each with one corner loaded, as sign-off times them:
-#   ECO_PASS=setup  6_route.odb -> 6_eco_setup.odb  setup at SS
+#   ECO_PASS=setup  6_route.odb -> 6_eco_setup.odb  setup, then hold, at SS
 #   ECO_PASS=hold   6_eco_setup.odb -> 6_eco.odb   hold at FF
 # A pass with nothing to repair passes its database on unchanged.
 source flow/settings.tcl
@@ -10,13 +10,13 @@ file mkdir $flow_dir/reports
 
 set pass $::env(ECO_PASS)
 set passes {
-  setup {SS max 6_route.odb 6_eco_setup.odb}
+  setup {SS {max min} 6_route.odb 6_eco_setup.odb}
   hold  {FF min 6_eco_setup.odb 6_eco.odb}
 }
 if {![dict exists $passes $pass]} {
   error "eco: unknown pass '$pass'"
 }
-lassign [dict get $passes $pass] corner side input output
+lassign [dict get $passes $pass] corner sides input output
 
 read_kit $corner
 read_db $flow_dir/$input
@@ -37,7 +37,13 @@ write_spef $flow_dir/6_eco_$pass.spef
 read_spef -corner $corner $flow_dir/6_eco_$pass.spef
 stage_report 6_eco_${pass}_before
 
-if {[worst_slack -corner $corner -$side] >= 0.0} {
+set missed 0
+foreach check $sides {
+  if {[worst_slack -corner $corner -$check] < 0.0} {
+    set missed 1
+  }
+}
+if {!$missed} {
   puts "eco $pass: no violation at $corner, the database passes on unchanged"
   file copy -force $flow_dir/$input $flow_dir/$output
   exit
@@ -62,6 +68,7 @@ global_route -start_incremental
 if {$pass eq "setup"} {
   repair_design
   repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 } else {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }

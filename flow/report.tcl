@@ -1,9 +1,7 @@
 # STAGE REPORT
-# Cell count, slack at both corners and the arrival spread of every clock.
-# The divider registers are left out of clk_core, because their outputs are
-# clocks. With both corners in one session the fast figures of the divided
-# clocks carry the slow latency up to the divider, so sign-off's own timing,
-# one corner at a time, is the reference for them.
+# Cell count, slack at each loaded corner and the arrival spread of every
+# clock. The divider registers are left out of clk_core, because their
+# outputs are clocks. The flow loads one corner a session, as sign-off does.
 proc stage_report {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -34,9 +32,7 @@ proc stage_report {stage} {
     }
   }
 
-  # The late latency of a divided clock follows a false path through its
-  # mux in the timer, so the arrivals here are the early ones, scaled back by
-  # the early derate. The mean that at_mean_arrival gives, which sets the port
+  # The arrivals here are the early ones, scaled back by the early derate. The mean that at_mean_arrival gives, which sets the port
   # budgets, is given beside them.
   puts $report "clock          corner   min    mean   max    spread  budget mean (ps, registers)"
   sta::worst_slack_cmd max

@@ -30,23 +30,28 @@ if {[catch {global_route -congestion_report_file $flow_dir/reports/6_1_congestio
 }
 
 # REPAIR ON GLOBAL ROUTE
-# Setup is repaired on the global route's parasitics only if it is missed.
-# The router is then run again in full rather than incrementally, because
-# the incremental update stops on the clock nets' non-default rule
-# (GRT-0228, an edge usage of 65535).
+# Setup and hold at the slow corner are repaired on the global route's
+# parasitics while either is missed, two rounds at most. Only the nets that
+# repair and legalisation change are routed again (incremental global
+# route), so that the routes that the repair was judged on stay as they were.
+# Hold at the fast corner is left to the ECO stage, in a session of its own.
 estimate_parasitics -global_routing
 stage_report 6_1_grt_before_repair
-if {[worst_slack -corner SS -max] < 0.0} {
+for {set round 1} {$round <= 2} {incr round} {
+  if {[worst_slack -corner SS -max] >= 0.0 && [worst_slack -corner SS -min] >= 0.0} {
+    break
+  }
   repair_design
   repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  global_route -start_incremental
   detailed_placement
-  check_placement -verbose
-  global_connect
-  if {[catch {global_route -congestion_report_file $flow_dir/reports/6_1_congestion_repair.rpt -verbose} message]} {
-    write_db $flow_dir/6_1_grt_failed.odb
-    error "global route after repair: $message"
-  }
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/6_1_congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  stage_report 6_1_grt_repair_$round
 }
+check_placement -verbose
+global_connect
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so the check is expected to
