@@ -430,9 +430,9 @@ for {set round 0} {$round < 40} {incr round} {
     lassign $previous clock before
     dict set steps $clock [expr {[dict get $means $clock] - $before}]
   }
-  # Only the earliest root is delayed, and only while one more step brings
-  # it nearer the latest, so the spread shrinks every round and the roots
-  # cannot chase each other.
+  # Only the earliest root is delayed, and only while one more step, at the
+  # size the last step on that root had, shrinks the spread of the three
+  # means. The spread falls every round, so the roots cannot chase each other.
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set earliest {}
   dict for {clock mean} $means {
@@ -440,8 +440,12 @@ for {set round 0} {$round < 40} {incr round} {
       set earliest $clock
     }
   }
-  set gap [expr {$latest - [dict get $means $earliest]}]
-  if {$gap <= $balance_tolerance || $gap < [dict get $steps $earliest] / 2.0} {
+  set spread [expr {$latest - [dict get $means $earliest]}]
+  set moved [expr {[dict get $means $earliest] + [dict get $steps $earliest]}]
+  set others [dict values [dict remove $means $earliest]]
+  set predicted [expr {max($moved, [tcl::mathfunc::max {*}$others]) - min($moved, [tcl::mathfunc::min {*}$others])}]
+  if {$spread <= $balance_tolerance || $predicted >= $spread - 0.5} {
+    puts [format "root balance: spread %.1f ps, one more step would give %.1f ps" $spread $predicted]
     break
   }
   set previous [list $earliest [dict get $means $earliest]]
