@@ -68,7 +68,9 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/picture.py
 
 # SIGN-OFF
 # The configuration reads its files from build/flow, so the rebuild goes
-# there. The project's own checks run after the command has reported, and
+# there. The run writes its main figures to runs/signoff.csv (--record),
+# which is committed, so that the next run's record check compares against
+# them. The project's own checks run after the command has reported, and
 # either failing fails the target.
 SIGNOFF_FLOW_DIR := build/flow
 
@@ -76,7 +78,7 @@ signoff:
 	$(MAKE) clean-flow FLOW_DIR=$(SIGNOFF_FLOW_DIR)
 	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.gds FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS)
 	status=0; \
-	timeout 6h signoff run signoff/wfm_tile.toml -j $(THREADS) || status=1; \
+	timeout 6h signoff run signoff/wfm_tile.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) own-checks FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.png FLOW_DIR=$(SIGNOFF_FLOW_DIR) || status=1; \
 	exit $$status
