@@ -451,7 +451,10 @@ clk_core enters at the south centre. The divider registers, the divider's
 reset synchronizer and div_sync register hang on the first root buffer, so the
 divided trees start one clock-to-output after the core tree, and the core tree
 carries a matching delay at its root. The SRAM clock pins are joined to the
-register tree after it is built. In mode shift the bypass legs are taken after
+register tree after it is built. Every other load of a root register, such as
+a scan input or logic far across the core, hangs behind a buffer beside the
+register, so that no long wire slows a divided clock. Tree buffers are SLVT,
+to shorten the insertion delay. In mode shift the bypass legs are taken after
 a delay that matches the divider, and the clk_ring tree is built to the
 clk_core insertion. Clock nets route on M5 to M7 with double spacing. The
 plan asked for double width as well, but the kit's M5 to M7 width tables

@@ -99,8 +99,9 @@ global_route -end_incremental
 global_connect
 
 set_thread_count $threads
-# The router's iterations are bounded as in the routing stage.
-detailed_route -output_drc $flow_dir/reports/6_eco_${pass}_drc.rpt -droute_end_iter 12 -verbose 1
+# The router's iterations are bounded, as in the routing stage: two here,
+# enough to connect the touched nets.
+detailed_route -output_drc $flow_dir/reports/6_eco_${pass}_drc.rpt -droute_end_iter 2 -verbose 1
 set markers 0
 if {[file exists $flow_dir/reports/6_eco_${pass}_drc.rpt]} {
   set markers [llength [regexp -all -inline {violation type} [exec cat $flow_dir/reports/6_eco_${pass}_drc.rpt]]]

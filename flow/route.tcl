@@ -69,9 +69,11 @@ write_db $flow_dir/6_1_grt.odb
 
 # DETAILED ROUTE
 set_thread_count $threads
-# The router stops after a fixed number of iterations, so that a layout that
-# does not converge still reaches sign-off with its markers counted.
-set end_iteration 24
+# The router stops after five iterations, so that a layout that does not
+# converge still reaches sign-off, with its markers counted, within the time
+# of one rebuild. On this layout an iteration takes 20 to 25 minutes on six
+# to eight threads while thousands of markers remain.
+set end_iteration 5
 detailed_route -output_drc $flow_dir/reports/6_2_route_drc.rpt \
   -drc_report_iter_step 4 -droute_end_iter $end_iteration -verbose 1
 
