@@ -1,8 +1,17 @@
 # ECO ON THE ROUTED DATABASE
 # Two passes, each with one corner loaded, as sign-off times them:
-#   ECO_PASS=setup  6_route.odb -> 6_eco_setup.odb  setup, then hold, at SS
-#   ECO_PASS=hold   6_eco_setup.odb -> 6_eco.odb   hold at FF
-# A pass with nothing to repair passes its database on unchanged.
+#   ECO_PASS=setup  6_route.odb -> 6_eco_swaps.txt  setup at SS, Vt swaps chosen
+#   flow/eco_apply.tcl  6_route.odb -> 6_eco_setup.odb  the swaps made
+#   ECO_PASS=hold   6_eco_setup.odb -> 6_eco.odb   hold at FF, reported
+#
+# The ECO changes no wire. Swapping a cell between the kit's LVT, RVT and SLVT
+# flavours keeps its outline and pins, so the routed wires stay valid and
+# only the GDS changes. An ECO that adds or moves cells would need detailed
+# routing again: on this layout detailed_route, run on the routed database
+# after an incremental global route, rerouted every net (23,271 markers after
+# its first iteration, against 2,653 in the database it started from) and
+# ended with open nets and a crash after two iterations (run R14). Hold misses after
+# routing are therefore reported here, not repaired, and stand as misses.
 source flow/settings.tcl
 source flow/report.tcl
 set flow_dir $::env(FLOW_DIR)
@@ -10,13 +19,13 @@ file mkdir $flow_dir/reports
 
 set pass $::env(ECO_PASS)
 set passes {
-  setup {SS {max min} 6_route.odb 6_eco_setup.odb}
-  hold  {FF min 6_eco_setup.odb 6_eco.odb}
+  setup {SS 6_route.odb 6_eco_setup.odb}
+  hold  {FF 6_eco_setup.odb 6_eco.odb}
 }
 if {![dict exists $passes $pass]} {
   error "eco: unknown pass '$pass'"
 }
-lassign [dict get $passes $pass] corner sides input output
+lassign [dict get $passes $pass] corner input output
 
 read_kit $corner
 read_db $flow_dir/$input
@@ -26,9 +35,7 @@ read_sdc constraints/wfm_tile_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $rc_script
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -37,75 +44,49 @@ write_spef $flow_dir/6_eco_$pass.spef
 read_spef -corner $corner $flow_dir/6_eco_$pass.spef
 stage_report 6_eco_${pass}_before
 
-set missed 0
-foreach check $sides {
-  if {[worst_slack -corner $corner -$check] < 0.0} {
-    set missed 1
-  }
-}
-if {!$missed} {
-  puts "eco $pass: no violation at $corner, the database passes on unchanged"
-  file copy -force $flow_dir/$input $flow_dir/$output
-  exit
-}
-
-# REPAIR
-# Cells are recorded with their place and master, so that every net on a
-# new, moved or resized cell loses its wires and is routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-# The clock nets lose their routing rule first, because the incremental
-# global route stops on them otherwise (GRT-0228). Their wires stay as
-# routed, at double spacing.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-global_route -start_incremental
+# SWAPS
+# The slow pass chooses Vt swaps with the timer and writes them to
+# 6_eco_swaps.txt; flow/eco_apply.tcl then makes them on the routed database
+# in a session without the global router. With the router's routes loaded,
+# a master swap either stops the session (a crash in its database callback)
+# or, in incremental mode, drops the wires of the nets it touches (3 of
+# 55,772 in run R14).
 if {$pass eq "setup"} {
-  repair_design
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-} else {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-}
-detailed_placement
-check_placement -verbose
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set swaps [open $flow_dir/6_eco_swaps.txt w]
+  if {[worst_slack -corner $corner -max] < 0.0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [[$inst getMaster] getName]
     }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -sequence vt_swap
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} {
+        error "eco: $name is new; the ECO must change no wire"
+      }
+      set master [[$inst getMaster] getName]
+      if {$master ne [dict get $before $name]} {
+        puts $swaps [list $name [dict get $before $name] $master]
+      }
+    }
+    stage_report 6_eco_${pass}_after
   }
+  close $swaps
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-global_connect
 
-set_thread_count $threads
-# The router's iterations are bounded, as in the routing stage: two here,
-# enough to connect the touched nets.
-detailed_route -output_drc $flow_dir/reports/6_eco_${pass}_drc.rpt -droute_end_iter 2 -verbose 1
-set markers 0
-if {[file exists $flow_dir/reports/6_eco_${pass}_drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type} [exec cat $flow_dir/reports/6_eco_${pass}_drc.rpt]]]
+set side [expr {$pass eq "setup" ? "max" : "min"}]
+set worst [worst_slack -corner $corner -$side]
+puts [format "eco %s: worst %s slack at %s %.1f ps after the stage" $pass \
+  [expr {$side eq "max" ? "setup" : "hold"}] $corner $worst]
+if {$pass eq "hold"} {
+  set report [open $flow_dir/reports/6_eco_hold_misses.rpt w]
+  puts $report "hold misses at $corner on the routed database, left for the next layout pass"
+  close $report
+  report_checks -path_delay min -corner $corner -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max 0.0 -format end >> $flow_dir/reports/6_eco_hold_misses.rpt
 }
-puts "eco $pass: detailed route markers: $markers"
 
-write_db $flow_dir/$output
+if {$pass eq "hold"} {
+  write_db $flow_dir/$output
+}

@@ -2,7 +2,7 @@
 BACKEND_SCRIPTS := flow/report.tcl $(SETTINGS) $(LIBERTY) $(CONSTRAINTS)
 CTS_INPUTS := flow/cts.tcl flow/cts_repair.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/5_cts.odb
-ECO_INPUTS := flow/eco.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
 FINISH_INPUTS := flow/finish.tcl flow/final_report.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb
 STREAM_INPUTS := flow/stream.py $(FLOW_DIR)/6_final.def
 
@@ -43,9 +43,9 @@ eco: $(FLOW_DIR)/6_eco.odb
 
 $(FLOW_DIR)/6_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
-	for pass in setup hold; do \
-	  ECO_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_$$pass.log; \
-	done
+	ECO_PASS=setup timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_setup.log
+	timeout $(TIMEOUT) $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/6_eco_apply.log
+	ECO_PASS=hold timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_hold.log
 
 # FINISHING
 # finish.tcl writes the database, the DEF and the netlist together.
@@ -76,6 +76,11 @@ SIGNOFF_FLOW_DIR := build/flow
 
 signoff:
 	$(MAKE) clean-flow FLOW_DIR=$(SIGNOFF_FLOW_DIR)
+	$(MAKE) signoff-run THREADS=$(THREADS)
+
+# The same without the clean start: stages whose inputs are unchanged are
+# kept by their stamps.
+signoff-run:
 	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.gds FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS)
 	status=0; \
 	timeout 6h signoff run signoff/wfm_tile.toml -j $(THREADS) --record || status=1; \
@@ -83,4 +88,4 @@ signoff:
 	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.png FLOW_DIR=$(SIGNOFF_FLOW_DIR) || status=1; \
 	exit $$status
 
-.PHONY: cts route eco finish signoff
+.PHONY: cts route eco finish signoff signoff-run

@@ -1,10 +1,15 @@
 include = "signoff/wfm_tile.limits.toml"
 design = "design.json"
 
+# The flow folder is build/flow for make signoff; -D flow_dir=... judges
+# another build of the same sources.
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow_dir/1_synth.v"
+odb = "$flow_dir/6_final.odb"
+gds = "$flow_dir/6_final.gds"
 
 [[mode]]
 name = "func"
