@@ -8,12 +8,16 @@ read_db $flow_dir/6_eco.odb
 set block [ord::get_db_block]
 
 # FILL
-# Every row gap takes a plain filler. Decap cells are left out after routing,
-# because their M1 can break spacing to routed wires.
+# Every row gap takes a plain filler of each Vt flavour, because the filler
+# placer matches each gap's neighbours by implant and stops on a flavour that
+# has no filler (DPL-0050). Decap cells are left out after routing, because
+# their M1 can break spacing to routed wires.
 set fillers {}
 foreach cell $fill_cells {
   if {[string match FILLER* $cell]} {
-    lappend fillers $cell
+    foreach tag {L R SL} {
+      lappend fillers [string map [list _ASAP7_75t_L _ASAP7_75t_$tag] $cell]
+    }
   }
 }
 filler_placement $fillers
