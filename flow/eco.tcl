@@ -87,6 +87,9 @@ if {$pass eq "hold"} {
     -slack_max 0.0 -format end >> $flow_dir/reports/6_eco_hold_misses.rpt
 }
 
+# The hold pass changes nothing, and this session has extracted parasitics,
+# which drops the router's patches from the database in memory. Its input is
+# therefore passed on as it is, patches and all.
 if {$pass eq "hold"} {
-  write_db $flow_dir/$output
+  file copy -force $flow_dir/$input $flow_dir/$output
 }
