@@ -132,6 +132,57 @@ run follows the table.
      - 60,647 (19,435 buffers)
      - 10,230
 
+   * - R12 clock trees, one corner a session
+     - 3ac27e0
+     - clock trees
+     - +8.1
+     - 0
+     - +8.7 SS, +3.4 FF
+     -
+     -
+     - 54,791 (13,763 buffers)
+     - 9,637
+   * - R13 global route, three adjustments
+     - 1182761
+     - global route
+     - +5.4 after repair (-513.0 before)
+     - 0
+     - -188.4 SS
+     - 0
+     -
+     - 55,504 (14,476 buffers)
+     - 9,749
+   * - R14 ECO trials
+     - 1e373fd
+     - ECO on a routed database
+     - +1.8 after two Vt swaps (-35.2 before)
+     - 0
+     - -123.9 FF
+     - 0
+     - 2,653 (two iterations)
+     - 55,504
+     - 9,749
+   * - R15 make signoff, first verdict
+     - f6c9ed0 to 6340f48
+     - sign-off
+     - -15.1 (signoff)
+     - -46.8
+     - -48.8 FF, -86.5 removal in shift
+     - 0
+     - DRC and LVS fail on dropped patches
+     - 55,400 (14,372 buffers)
+     - 9,724.5
+   * - R16 make signoff-run after the ECO fix
+     - 24fd714
+     - sign-off
+     - -15.1 (signoff)
+     - -46.8
+     - -48.8 FF, -86.5 removal in shift
+     - 0
+     - DRC and LVS pass; 20 router markers
+     - 55,400 (14,372 buffers)
+     - 9,724.5
+
 Each record is the file of its run's number in this folder. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and
 97.4 % branch coverage, and 27 of 30 and 20 of 20 mutants caught.
