@@ -320,8 +320,11 @@ while {$changed} {
 puts "divider branch: $removed buffers removed, [llength $branch_buffers] shared with other sinks"
 
 # MACRO CLOCK PINS
-# Each macro clock pin joins the net of the nearest buffer that drives
-# registers of the core tree. A leaf belongs to the core tree when its
+# A macro clock pin (25 fF) loads a leaf like sixty register clock pins, and
+# two of them on one BUFx8 leaf put its registers at 98 ps of clock slew at
+# SS. Each macro therefore gets a buffer of its own beside the nearest leaf
+# buffer of the core tree, fed from the same net, so that it is still clocked
+# with that leaf's registers. A leaf belongs to the core tree when its
 # buffers lead back to clk_core_tree without passing a clock gate.
 proc on_core_tree {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -357,23 +360,29 @@ foreach net [$block getNets] {
     }
   }
   if {$register_loads > 0 && $driver ne {}} {
-    lappend leaf_nets [list $net {*}[$driver getLocation]]
+    lappend leaf_nets [list $net $driver {*}[$driver getLocation]]
   }
 }
 puts "macro clock: [llength $leaf_nets] leaf nets on the core tree"
+set macro_clock_cell BUFx12_ASAP7_75t_SL
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set best {}
   foreach leaf $leaf_nets {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net driver leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq {} || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      set best [list $distance $driver $leaf_x $leaf_y]
     }
   }
-  lassign $best distance net
-  $iterm connect $net
-  puts [format "macro clock: %s on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$net getName] [expr {$distance / double($dbu)}]]
+  lassign $best distance driver leaf_x leaf_y
+  regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _ base
+  set buffer [new_cell $macro_clock_cell ${base}_clock [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]]
+  set macro_net [new_net ${base}_clock]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  puts [format "macro clock: %s beside %s, %.1f um from it" [[$iterm getInst] getName] [$driver getName] [expr {$distance / double($dbu)}]]
 }
 estimate_parasitics -placement
 

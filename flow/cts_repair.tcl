@@ -27,13 +27,6 @@ read_kit $corner
 read_db $flow_dir/$input
 set block [ord::get_db_block]
 
-# CONSTRAINTS AFTER THE TREE
-# Port budgets count from the mean arrival of the built trees. The scan
-# enable stays free, as in placement, so that shift paths get hold repair.
-set ::clock_tree_built 1
-read_sdc constraints/wfm_tile_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 source $rc_script
 set_wire_rc -clock -layer $clock_layer_bottom
 set_dont_use $dont_use_cells
@@ -43,10 +36,11 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 estimate_parasitics -placement
+read_constraints func
 
 switch $pass {
   slow {
-    repair_design
+    repair_electrical func
     repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   }
@@ -62,6 +56,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+read_constraints func
 
 if {$pass eq "final"} {
   optimize_mirroring

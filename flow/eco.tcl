@@ -30,10 +30,6 @@ lassign [dict get $passes $pass] corner input output
 read_kit $corner
 read_db $flow_dir/$input
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/wfm_tile_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells
 
@@ -42,6 +38,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_eco_$pass.spef
 read_spef -corner $corner $flow_dir/6_eco_$pass.spef
+read_constraints func
 stage_report 6_eco_${pass}_before
 
 # SWAPS

@@ -10,12 +10,10 @@ set corner $::env(REPORT_CORNER)
 
 read_kit $corner
 read_db $flow_dir/6_final.odb
-set ::clock_tree_built 1
-read_sdc constraints/wfm_tile_func.sdc
-set_propagated_clock [all_clocks]
 source $rc_script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final_$corner.spef
 read_spef -corner $corner $flow_dir/6_final_$corner.spef
+read_constraints func
 stage_report 6_final_$corner

@@ -197,9 +197,17 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# PORT BUFFERS
+# Every input meets a buffer first, beside its pin. buffer_ports leaves an
+# input under case analysis alone, so test_mode is freed for it. The test_mode
+# nets are repaired free for the same reason.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -buffer_cell $port_buffer_cell
+
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup
 
 # DETAILED PLACEMENT

@@ -36,7 +36,10 @@ proc stage_report {stage} {
   # budgets, is given beside them.
   puts $report "clock          corner   min    mean   max    spread  budget mean (ps, registers)"
   sta::worst_slack_cmd max
-  foreach clock {clk_core clk_half clk_quarter clk_ring} {
+  foreach clock {clk_core clk_half clk_quarter clk_ring scan_clk} {
+    if {![llength [get_clocks -quiet $clock]]} {
+      continue
+    }
     set times {}
     foreach pin [sta::all_registers -clock_pins] {
       set name [sta::get_full_name $pin]

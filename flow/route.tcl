@@ -1,92 +1,175 @@
+# ROUTING
+# Global route and its repair run one corner and mode a session, as sign-off
+# times them, and detailed routing starts once all of them are met:
+#
+#   ROUTE_PASS=global      5_cts.odb         -> 6_1_1_slow.odb   route; design, setup and hold at SS
+#   ROUTE_PASS=fast        6_1_1_slow.odb    -> 6_1_2_fast.odb   hold at FF
+#   ROUTE_PASS=shift_fast  6_1_2_fast.odb    -> 6_1_3_shift.odb  hold in mode shift at FF
+#   ROUTE_PASS=shift_slow  6_1_3_shift.odb   -> 6_1_4_shift.odb  hold in mode shift at SS
+#   ROUTE_PASS=slow_final  6_1_4_shift.odb   -> 6_1_5_slow.odb   setup at SS again
+#   ROUTE_PASS=fast_final  6_1_5_slow.odb    -> 6_1_grt.odb      hold at FF again, antennas
+#   ROUTE_PASS=detail      6_1_grt.odb       -> 6_route.odb      detailed route
+#
+# The global routes are kept in each database, so a later pass estimates its
+# parasitics from them and reroutes only the nets that its repair changes.
 source flow/settings.tcl
 source flow/report.tcl
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
-# Setup is judged at the slow corner alone; hold was repaired one corner at a
-# time after the trees, and what routing changes is left to the ECO stage.
-read_kit SS
-read_db $flow_dir/5_cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/wfm_tile_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+set pass $::env(ROUTE_PASS)
+set passes {
+  global     {SS func  5_cts.odb      6_1_1_slow.odb}
+  fast       {FF func  6_1_1_slow.odb 6_1_2_fast.odb}
+  shift_fast {FF shift 6_1_2_fast.odb 6_1_3_shift.odb}
+  shift_slow {SS shift 6_1_3_shift.odb 6_1_4_shift.odb}
+  slow_final {SS func  6_1_4_shift.odb 6_1_5_slow.odb}
+  fast_final {FF func  6_1_5_slow.odb 6_1_grt.odb}
+  detail     {SS func  6_1_grt.odb    6_route.odb}
+}
+if {![dict exists $passes $pass]} {
+  error "route: unknown pass '$pass'"
+}
+lassign [dict get $passes $pass] corner mode input output
+
+read_kit $corner
+read_db $flow_dir/$input
 source $rc_script
 set_wire_rc -clock -layer $clock_layer_bottom
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
-# GLOBAL ROUTE
-# Signals use M2 to M7 and clocks M5 to M7. M8 and M9 carry the supply alone.
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
-set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top 0.25
-# M2 carries the followpins and the cell pin access, so it is held back more.
-set_global_routing_layer_adjustment M2 0.5
-pin_access
-# The router stops with an error on any overflow left after its iterations.
-if {[catch {global_route -congestion_report_file $flow_dir/reports/6_1_congestion.rpt -verbose} message]} {
-  write_db $flow_dir/6_1_grt_failed.odb
-  error "global route: $message"
-}
 
-# REPAIR ON GLOBAL ROUTE
-# Setup and hold at the slow corner are repaired on the global route's
-# parasitics while either is missed, two rounds at most. Only the nets that
-# repair and legalisation change are routed again (incremental global
-# route), so that the routes that the repair was judged on stay as they were.
-# Hold at the fast corner is left to the ECO stage, in a session of its own.
-estimate_parasitics -global_routing
-stage_report 6_1_grt_before_repair
-for {set round 1} {$round <= 2} {incr round} {
-  if {[worst_slack -corner SS -max] >= 0.0 && [worst_slack -corner SS -min] >= 0.0} {
-    break
-  }
-  repair_design
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# One repair step: the nets that repair and legalisation change are routed
+# again (incremental global route), so that the other routes, which the
+# repair was judged on, stay as they were.
+proc repair_step {mode name body} {
   global_route -start_incremental
+  uplevel 1 $body
   detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_dir/reports/6_1_congestion_repair_$round.rpt
+  global_route -end_incremental -congestion_report_file $::flow_dir/reports/6_1_congestion_$name.rpt
   estimate_parasitics -global_routing
-  stage_report 6_1_grt_repair_$round
-}
-check_placement -verbose
-global_connect
-
-# ANTENNAS
-# The kit's technology LEF has no antenna rules, so the check is expected to
-# find nothing. It runs all the same, so that a kit that gains rules is seen.
-set antenna_nets [check_antennas -report_file $flow_dir/reports/6_1_antennas.rpt]
-puts "antennas: $antenna_nets nets over the rules"
-if {$antenna_nets > 0} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  global_connect
+  read_constraints $mode
+  stage_report 6_1_$name
 }
 
-estimate_parasitics -global_routing
-stage_report 6_1_grt
-write_db $flow_dir/6_1_grt.odb
+switch $pass {
+  global {
+    # GLOBAL ROUTE
+    # Signals use M2 to M7 and clocks M5 to M7. M8 and M9 carry the supply alone.
+    set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top 0.25
+    # M2 carries the followpins and the cell pin access, so it is held back more.
+    set_global_routing_layer_adjustment M2 0.5
+    pin_access
+    # The router stops with an error on any overflow left after its iterations.
+    if {[catch {global_route -congestion_report_file $flow_dir/reports/6_1_congestion.rpt -verbose} message]} {
+      write_db $flow_dir/6_1_grt_failed.odb
+      error "global route: $message"
+    }
+    estimate_parasitics -global_routing
+    read_constraints $mode
+    stage_report 6_1_grt_before_repair
 
-# DETAILED ROUTE
-set_thread_count $threads
-# The router stops after five iterations, so that a layout that does not
-# converge still reaches sign-off, with its markers counted, within the time
-# of one rebuild. On this layout an iteration takes 20 to 25 minutes on six
-# to eight threads while thousands of markers remain.
-set end_iteration 5
-detailed_route -output_drc $flow_dir/reports/6_2_route_drc.rpt \
-  -drc_report_iter_step 4 -droute_end_iter $end_iteration -verbose 1
+    # REPAIR AT SS
+    # Electrical repair runs once on the routes. Setup and hold are then
+    # repaired while either is missed, two rounds at most.
+    repair_step $mode slow_design {
+      repair_electrical $::mode
+    }
+    for {set round 1} {$round <= 2} {incr round} {
+      if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
+        break
+      }
+      repair_step $mode slow_$round {
+        repair_timing -setup -setup_margin 10
+        repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+      }
+    }
+  }
+  fast - shift_fast - shift_slow {
+    # HOLD REPAIR
+    # The fast corner and mode shift get hold repair on the global routes. At
+    # the fast corner the routed clock nets moved hold by up to 50 ps from
+    # the tree's estimate (run R16), and mode shift times the ring data and
+    # the reset synchronizers, which func leaves to their crossings.
+    estimate_parasitics -global_routing
+    read_constraints $mode
+    stage_report 6_1_${pass}_before
+    set margin [expr {$corner eq "FF" ? 10 : 5}]
+    if {[worst_slack -min] < $margin} {
+      repair_step $mode $pass {
+        repair_timing -hold -hold_margin $::margin -max_buffer_percent 10
+      }
+    }
+  }
+  slow_final {
+    # SETUP AT SS
+    # The hold buffers of the earlier passes can lengthen a slow-corner path,
+    # most of all at the SRAM address pins, whose hold time is the same at
+    # every corner. Setup repair keeps every buffer here: in a trial it
+    # removed 122 hold buffers that the fast corner needs.
+    estimate_parasitics -global_routing
+    read_constraints $mode
+    stage_report 6_1_slow_final_before
+    if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0} {
+      repair_step $mode slow_final {
+        repair_timing -setup -setup_margin 10 -skip_buffer_removal
+        repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+      }
+    }
+  }
+  fast_final {
+    # HOLD AT FF
+    # Only what setup repair undid at the fast corner is repaired, with a
+    # small margin for detailed routing (6 ps of hold at SS in run R16), so
+    # that the slow corner loses as little as it can.
+    estimate_parasitics -global_routing
+    read_constraints $mode
+    stage_report 6_1_fast_final_before
+    if {[worst_slack -min] < 0.0} {
+      repair_step $mode fast_final {
+        repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+      }
+    }
+    check_placement -verbose
+    global_connect
 
-set markers 0
-if {[file exists $flow_dir/reports/6_2_route_drc.rpt]} {
-  set markers [llength [regexp -all -inline {violation type} [exec cat $flow_dir/reports/6_2_route_drc.rpt]]]
+    # ANTENNAS
+    # The kit's technology LEF has no antenna rules, so the check is expected to
+    # find nothing. It runs all the same, so that a kit that gains rules is seen.
+    set antenna_nets [check_antennas -report_file $flow_dir/reports/6_1_antennas.rpt]
+    puts "antennas: $antenna_nets nets over the rules"
+    if {$antenna_nets > 0} {
+      repair_antennas -iterations 5 -ratio_margin 30
+      global_connect
+    }
+
+    estimate_parasitics -global_routing
+    read_constraints $mode
+    stage_report 6_1_grt
+  }
+  detail {
+    # DETAILED ROUTE
+    # The router stops after five iterations, so that a layout that does not
+    # converge still reaches sign-off, with its markers counted, within the time
+    # of one rebuild. On this layout an iteration takes 20 to 25 minutes on six
+    # to eight threads while thousands of markers remain.
+    set end_iteration 5
+    detailed_route -output_drc $flow_dir/reports/6_2_route_drc.rpt \
+      -drc_report_iter_step 4 -droute_end_iter $end_iteration -verbose 1
+
+    set markers 0
+    if {[file exists $flow_dir/reports/6_2_route_drc.rpt]} {
+      set markers [llength [regexp -all -inline {violation type} [exec cat $flow_dir/reports/6_2_route_drc.rpt]]]
+    }
+    set report [open $flow_dir/reports/6_2_route.rpt w]
+    puts $report "detailed route markers: $markers"
+    close $report
+    puts "detailed route markers: $markers"
+
+    set antenna_nets [check_antennas -report_file $flow_dir/reports/6_2_antennas.rpt]
+    puts "antennas after detailed route: $antenna_nets nets over the rules"
+  }
 }
-set report [open $flow_dir/reports/6_2_route.rpt w]
-puts $report "detailed route markers: $markers"
-close $report
-puts "detailed route markers: $markers"
 
-set antenna_nets [check_antennas -report_file $flow_dir/reports/6_2_antennas.rpt]
-puts "antennas after detailed route: $antenna_nets nets over the rules"
-
-write_db $flow_dir/6_route.odb
+write_db $flow_dir/$output

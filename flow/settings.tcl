@@ -70,6 +70,13 @@ set pin_layer_vertical M5
 set track_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
 
+# M6 SUPPLY STRAPS
+# The floorplan keeps edge pins off these rows, so both stages read them here.
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 10.8
+set m6_strap_offset 0.513
+
 # OPENROAD SESSION
 proc read_kit {{corner_list SS}} {
     read_lef $::tech_lef
@@ -91,4 +98,31 @@ proc read_kit {{corner_list SS}} {
         }
     }
     set_thread_count $::threads
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival that the timer gives
+# when the SDC is read, so a session reads it once its parasitics are in
+# place, and again whenever they change. Read ahead of the routed database's
+# parasitics, the reference register stood 38 ps off the mean, and a
+# result_in path read +23.4 ps of setup where sign-off reads -15.1 (run R16).
+# In func the scan enable stays free, so that shift paths get hold repair.
+proc read_constraints {mode} {
+    set ::clock_tree_built 1
+    read_sdc constraints/wfm_tile_$mode.sdc
+    if {$mode eq "func"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    set_propagated_clock [all_clocks]
+}
+
+# ELECTRICAL REPAIR
+# test_mode selects the clock muxes and the reset bypasses, and is held
+# constant in either mode, so repair would leave its nets alone. They are
+# repaired with it free. The margins cover the step from estimated to
+# extracted parasitics (83 pins up to 17 % over the slew limit in run R16).
+proc repair_electrical {mode} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 20 -cap_margin 10
+    read_constraints $mode
 }

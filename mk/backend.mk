@@ -36,7 +36,9 @@ route: $(FLOW_DIR)/6_route.odb
 
 $(FLOW_DIR)/6_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)
-	timeout $(TIMEOUT) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	for pass in global fast shift_fast shift_slow slow_final fast_final detail; do \
+	  ROUTE_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route_$$pass.log; \
+	done
 
 # ECO
 eco: $(FLOW_DIR)/6_eco.odb
