@@ -133,6 +133,27 @@ proc bus_bits {name first last} {
   return $bits
 }
 
+# An M6 pin in the row of a VDD and VSS strap pair makes pdngen cut the strap
+# back to 72 nm from the pin's end, where the router cannot leave the pin
+# without a spacing or end-of-line error. pdngen also shortens a strap that
+# passes within about 0.1 um of a pin. Such a pin moves to the nearer side of
+# the pair, the wide-metal spacing and one more track clear of it.
+set strap_clearance [expr {0.072 + 0.064 + 0.016 + 0.032}] ;# spacing, track, half a pin, snap
+set strap_row_bottom [expr {$row_height + $m6_strap_offset - $m6_strap_width / 2.0 - $strap_clearance}]
+set strap_row_height [expr {2 * $m6_strap_width + $m6_strap_spacing + 2 * $strap_clearance}]
+
+proc clear_of_straps {along} {
+  set above [expr {$along - $::strap_row_bottom}]
+  set inside [expr {$above - floor($above / $::m6_strap_pitch) * $::m6_strap_pitch}]
+  if {$inside >= $::strap_row_height} {
+    return $along
+  }
+  if {$inside < $::strap_row_height / 2.0} {
+    return [expr {$along - $inside}]
+  }
+  return [expr {$along - $inside + $::strap_row_height}]
+}
+
 # Pins are spread evenly along one edge, the first of the list at start,
 # and take the layers in turn.
 proc place_edge_pins {pins edge layers start end} {
@@ -142,6 +163,9 @@ proc place_edge_pins {pins edge layers start end} {
   foreach pin $pins {
     set along [expr {$start + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    if {$layer eq "M6"} {
+      set along [clear_of_straps $along]
+    }
     switch $edge {
       west  { set location "0 $along";                  set size {0.192 0.032} }
       east  { set location "$::die_width $along";       set size {0.192 0.032} }

@@ -12,14 +12,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M8 and M9 carry the supply alone and form the block pins. Signals stop at M7.
+# M8 runs at half the M7 pitch, because the macro band draws most of the
+# current and M7 would otherwise carry it up to 21.6 um to the next M8 strap.
+# Its offset ends the last M8 straps below the top M6 straps, so the M7 straps
+# stop short of the result pins on the north edge as before. Each M9 pair
+# lies beside an M7 pair, so V8 lands next to V7. Both layers keep the 1 um
+# spacing that the kit asks between wide straps.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $m6_strap_pitch \
+  -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 6.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,8 +40,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 # The macros keep their supply on horizontal M4 stripes. The core M5 straps
 # pass over them and drop onto those stripes.
+# The halo is 1.0 um, not the 1.08 um of the row cut. The last VDD rail below
+# the band lies exactly 1.08 um from the macros, and a halo that touches it
+# drops all of its vias to M5, so that rail would be fed only from the channels.
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64} -orient {R0 MY} \
-  -halo {1.0 1.08 1.0 1.08} -voltage_domains CORE
+  -halo 1.0 -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
