@@ -26,5 +26,9 @@ set_timing_derate -early 0.90 -cell_delay [existing lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [existing lib_cells */fakeram*]
 
 # PORT ELECTRICALS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+# The tile's timing model is written without the driving cell, which the
+# model writer would count into every arc.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+}
 set_load 5 [all_outputs]

@@ -81,4 +81,27 @@ Hand-off views
 The tile is delivered as GDS, an abstract LEF, the final netlist, one SDC for
 each mode (func and shift), SPEF, and a Liberty timing model for the three
 synchronous clocks at SS and FF, each model written in a session with one
-corner loaded. The views are built by ``make views`` from the routed database.
+corner loaded. The views are built by ``make views`` from the routed database
+into build/flow/views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - wfm_tile.gds
+     - layout
+   * - wfm_tile.lef
+     - abstract, supply pins on M8 and M9
+   * - wfm_tile.v
+     - final netlist, fill and taps left out
+   * - wfm_tile_SS.spef, wfm_tile_FF.spef
+     - extracted parasitics
+   * - wfm_tile_SS.lib, wfm_tile_FF.lib
+     - timing model, arcs related to clk_core and clk_ring
+   * - wfm_tile_func.sdc, wfm_tile_shift.sdc
+     - constraints of each mode, written out resolved (ps and fF)
+
+The timing models are written without the input ports' driving cell, so the
+chip's own drivers are counted once. The SDC files keep the BUFx2 driving
+cell on every input, as the tile was built with it.

@@ -65,6 +65,21 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/stream.sha256
 	timeout 1h klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd gds=$@ -rd flow_home=$(FLOW_HOME) \
 	  -r flow/stream.py 2>&1 | tee $(LOGS)/6_stream.log
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF and Liberty at SS and FF, and the SDC of
+# each mode, in build/flow/views.
+VIEWS := $(FLOW_DIR)/views
+
+views: $(VIEWS)/wfm_tile.gds
+
+$(VIEWS)/wfm_tile.gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb flow/views.tcl $(BACKEND_SCRIPTS)
+	@mkdir -p $(LOGS) $(VIEWS)
+	for pass in SS FF shift; do \
+	  VIEW_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$pass.log; \
+	done
+	cp $(FLOW_DIR)/6_final.v $(VIEWS)/wfm_tile.v
+	cp $(FLOW_DIR)/6_final.gds $@
+
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/picture.py
 	timeout 30m klayout -zz -rd gds=$< -rd png=$@ -rd flow_home=$(FLOW_HOME) -r flow/picture.py
 
@@ -90,4 +105,4 @@ signoff-run:
 	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.png FLOW_DIR=$(SIGNOFF_FLOW_DIR) || status=1; \
 	exit $$status
 
-.PHONY: cts route eco finish signoff signoff-run
+.PHONY: cts route eco finish views signoff signoff-run

@@ -1,0 +1,61 @@
+# HAND-OFF VIEWS
+# One session a corner or mode (VIEW_PASS), so that each timing model and SPEF
+# carries the delays of its own corner:
+#   SS     abstract LEF, SPEF, Liberty model and the func SDC
+#   FF     SPEF and Liberty model
+#   shift  the shift SDC, on the SS parasitics
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+set views $flow_dir/views
+file mkdir $views
+
+set pass $::env(VIEW_PASS)
+set corner [expr {$pass eq "FF" ? "FF" : "SS"}]
+read_kit $corner
+read_db $flow_dir/6_final.odb
+
+# ABSTRACT
+# Written ahead of extraction, which drops the router's patches in memory.
+if {$pass eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/wfm_tile.lef
+}
+
+# PARASITICS
+source $rc_script
+if {$pass ne "shift"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/wfm_tile_$corner.spef
+}
+read_spef -corner $corner $views/wfm_tile_$corner.spef
+set ::clock_tree_built 1
+
+# TIMING MODEL
+# The model is written from an SDC without the ports' driving cell, which
+# write_timing_model would count into every arc, so that the chip times its
+# own drivers once.
+if {$pass ne "shift"} {
+  set ::timing_model 1
+  read_sdc constraints/wfm_tile_func.sdc
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name wfm_tile_$corner -cell_name wfm_tile $views/wfm_tile_$corner.lib
+  unset ::timing_model
+}
+
+# CONSTRAINTS
+# Each mode's SDC is written out resolved, with every port budget's reference
+# register named, so that it needs none of the project's Tcl.
+if {$pass ne "FF"} {
+  set mode [expr {$pass eq "shift" ? "shift" : "func"}]
+  read_sdc constraints/wfm_tile_$mode.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/wfm_tile_$mode.sdc
+  # write_sdc gives times in ps and loads in fF, the kit's units, and names
+  # neither, so the file states them.
+  set file [open $views/wfm_tile_$mode.sdc]
+  set text [read $file]
+  close $file
+  set file [open $views/wfm_tile_$mode.sdc w]
+  puts -nonewline $file "set_units -time ps -capacitance fF\n$text"
+  close $file
+}
