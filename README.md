@@ -115,8 +115,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make ci` | the test command: function checks, model, clock phase simulation, flow through placement, placed-design checks and their bad inputs |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages into `build/flow` (`FLOW_DIR`, `THREADS`) |
 | `make flow-check`, `floorplan-check`, `early` | checks of the placed database |
-| `make cts`, `route`, `eco`, `finish` | clock trees, routing, ECO stage, final netlist and GDS |
-| `make signoff` | rebuild from a clean `build/flow` to GDS, then `signoff run signoff/wfm_tile.toml --record` and the own checks |
+| `make cts`, `route`, `eco`, `finish`, `views` | clock trees, routing, ECO stage, final netlist and GDS, hand-off views in build/flow/views |
+| `make signoff` | rebuild from a clean `build/flow` to GDS, then `signoff run signoff/wfm_tile.toml --record`, the own checks and the hand-off views |
 | `make signoff-run` | the same without the clean start, keeping stages whose inputs are unchanged |
 | `make own-checks`, `own-checks-negative` | the project's own checks, and each on its bad input |
 | `python3 model/wfm_model.py check` | reference model: margins, mixed case, sweep |
