@@ -35,6 +35,9 @@ set_dont_use $dont_use_cells
 # macro inputs need about 50 ps of hold behind short channel wires.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+# The estimate takes clock nets' wire from the clock layer, and finds them
+# from the constraints, so they are read before it as well as after.
+read_constraints func
 estimate_parasitics -placement
 read_constraints func
 

@@ -39,6 +39,10 @@ set_wire_rc -clock -layer $clock_layer_bottom
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+# The router and the parasitic estimate find the clock nets from the
+# constraints, so they are read before either, and again once the estimate
+# is in place.
+read_constraints $mode
 
 # One repair step: the nets that repair and legalisation change are routed
 # again (incremental global route), so that the other routes, which the
