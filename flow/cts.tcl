@@ -4,6 +4,10 @@ file mkdir $flow_dir/reports
 
 # The trees are built and balanced at the slow corner alone.
 read_kit SS
+# On eight threads two builds from one placement gave different trees (root
+# arrivals 7 ps apart, R18); on one thread they were identical, at the same
+# run time.
+set_thread_count 1
 read_db $flow_dir/4_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
