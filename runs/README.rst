@@ -182,6 +182,16 @@ run follows the table.
      - DRC and LVS pass; 20 router markers
      - 55,400 (14,372 buffers)
      - 9,724.5
+   * - R18 make signoff, uninterrupted
+     - 24e5ed6
+     - sign-off
+     - -6.9 (signoff)
+     - -10.4
+     - -62.3 FF, -105.3 removal in shift
+     - 0
+     - DRC and LVS pass; 14 router markers
+     - 56,905
+     - 9,884.3
 
 Each record is the file of its run's number in this folder. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and
