@@ -11,53 +11,54 @@ result bus passes through in two clk_core stages.
 
 ![routed layout](doc/images/wfm_tile_routed.png)
 
-Routed layout at D = 6 (run R16, commit 24fd714), M3 to M7: descriptor tables
+Routed layout at D = 6 (run R18, commit 24e5ed6), M3 to M7: descriptor tables
 at the west end of the macro band, four facing bank pairs, logic above and
 below.
 
 ## Status
 
-The RTL is frozen (specification, section RTL freeze). The whole flow runs
-from a clean checkout to GDS, and the first whole sign-off has reached its
-verdict: **`SIGNOFF FAIL`, the design is not signed off.** 23 checks pass;
-routing, ir, slack, clocks and electrical fail, each with its figure in
-signoff/pending. Only a `SIGNOFF PASS` from a whole `make signoff` counts.
-The design is one level, so sign-off's timing is the flat timing.
+The RTL is frozen (specification, section RTL freeze). One uninterrupted
+`make signoff` from a clean clone of commit 24e5ed6 (run R18, 150 minutes on
+eight threads) rebuilt everything to GDS and reached its verdict:
+**`SIGNOFF OPEN`, the design is not signed off.** 23 checks pass; routing, ir,
+slack, clocks and electrical fail, each listed with its figure in
+signoff/pending, and three of the project's own clock checks fail. Only a
+`SIGNOFF PASS` from a whole `make signoff` counts. The design is one level,
+so sign-off's timing is the flat timing.
 
-The figures below come from one build in a clean clone (runs R15 and R16):
-`make signoff` at commit f6c9ed0 built everything through detailed routing and
-stopped in the ECO stage; `make signoff-run` then redid the ECO and later
-stages at 6340f48 (R15) and at 24fd714 (R16), every earlier stage kept by its
-content stamps. Function figures are from the same runs' sign-off.
+The flow on main has changed since R18. Each change was tried on the stage it
+changes, on the databases of the previous build (run R17), and the whole run
+of the new flow (R19, commit a21c069) was still routing when these figures
+were written, so none of the R17 gains is confirmed by sign-off yet.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R16, 24fd714 |
-| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R16, 24fd714 |
+| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R18, 24e5ed6 |
+| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R18, 24e5ed6 |
 | refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model, 02a71da |
-| bench, coverage, mutants | all pass, 90 % | pass (bench 16 of 16 items, coverage 3 of 3, mutants 2 of 2) | R16, 24fd714 |
-| cells after routing, taps and fill aside | about 50,000 planned | 55,400 (14,372 buffers) | R16, 24fd714 |
-| die | 1.3:1, width at least 200 um | 220.4 x 169.6 um, 37,376 um2 | R16, 24fd714 |
-| setup WNS, SS, signoff | 0 | -15.1 ps, 9 endpoints (result_in_data) | R16, 24fd714 |
-| hold WNS, func, signoff | 0 | -48.8 ps FF, -33.1 TT, -8.0 SS | R16, 24fd714 |
-| removal and hold, mode shift | 0 | removal -86.5 ps (reset synchronizers), hold -49.0 ps FF | R16, 24fd714 |
-| skew inside each clock | 80 ps | 121.2 ps (clk_core, SS), own check | R16, 24fd714 |
-| launch and capture spread | 80 ps | 71.8 ps, own check | R16, 24fd714 |
-| insertion delay, SS | 350 / 420 ps | 472.1 ps worst (clk_core), own check | R16, 24fd714 |
-| SLVT share | at most 25 % | 4.9 % | R16, 24fd714 |
-| clock-pin slew, TT | 60 ps | 73.2 ps on 28 of 13,076 pins | R16, 24fd714 |
-| slew limit, SS | 320 ps | 83 pins over, worst 578.8 ps | R16, 24fd714 |
-| static IR drop | 2.5 % per rail | 3.0 % on VDD | R16, 24fd714 |
-| detailed route markers | 0 | 20 after five iterations | R16, 24fd714 |
-| DRC, LVS | clean | pass (signoff's deck windows; metal traced to pins) | R16, 24fd714 |
-| crossings, equivalence, gate simulation | pass | pass | R16, 24fd714 |
-| scan shift, four-state simulation | pass | pass, 16 chains, 13,058 flops | R16, 24fd714 |
-| power, typical | reported | 85.7 mW | R16, 24fd714 |
+| bench, coverage, mutants | all pass, 90 % | pass (bench 16 of 16 items, coverage 3 of 3, mutants 2 of 2) | R18, 24e5ed6 |
+| cells after routing, taps and fill aside | about 50,000 planned | 56,905 | R18, 24e5ed6 |
+| die | 1.3:1, width at least 200 um | 220.4 x 169.6 um, 37,376 um2 | R18, 24e5ed6 |
+| setup WNS, SS, signoff | 0 | -6.9 ps, 3 endpoints (result_in_data) | R18, 24e5ed6 |
+| hold WNS, func, signoff | 0 | -62.3 ps FF (423 endpoints), -26.6 TT, -1.9 SS | R18, 24e5ed6 |
+| removal and hold, mode shift | 0 | removal -105.3 ps (reset synchronizers), hold -74.9 ps FF | R18, 24e5ed6 |
+| skew inside each clock | 80 ps | 218.6 ps (scan_clk, shift SS), own check | R18, 24e5ed6 |
+| launch and capture spread | 80 ps | 206.8 ps (clk_core to clk_half, shift SS), own check | R18, 24e5ed6 |
+| insertion delay, SS | 350 / 420 ps | 425.6 ps clk_core, 519.2 ps clk_half, own check | R18, 24e5ed6 |
+| SLVT share | at most 25 % | 4.7 % | R18, 24e5ed6 |
+| clock-pin slew, TT | 60 ps | 72.5 ps on 28 of 13,076 pins | R18, 24e5ed6 |
+| port skew, clk_half | 100 ps | 121.8 ps, 49 of 526 port registers | R18, 24e5ed6 |
+| slew limit, SS | 320 ps | 62 pins over, worst 498.9 ps | R18, 24e5ed6 |
+| static IR drop | 2.5 % per rail | 3.09 % on VDD, 1.5 % trial on R16's database | R18, 24e5ed6; R17 |
+| detailed route markers | 0 | 14 after five iterations | R18, 24e5ed6 |
+| DRC, LVS | clean | pass (signoff's deck windows; metal traced to pins) | R18, 24e5ed6 |
+| crossings, equivalence, gate simulation | pass | pass | R18, 24e5ed6 |
+| scan shift, four-state simulation | pass | pass, 16 chains, 13,058 flops | R18, 24e5ed6 |
+| power, typical | reported | 85.8 mW | R18, 24e5ed6 |
 
 runs/ holds the table of all runs and a record of each that decided
-something (R15 and R16 in the record of R15); runs/signoff.csv holds the
-figures that `make signoff` recorded. Paths through the SRAMs are estimates,
-since their timing views are typical only.
+something; runs/signoff.csv holds the figures that R18 recorded. Paths
+through the SRAMs are estimates, since their timing views are typical only.
 
 ### Closed
 
@@ -67,34 +68,40 @@ since their timing views are typical only.
   testbench, coverage and mutants; sign-off's design, bench, coverage,
   mutants, equiv, rtl, gatesim, crossings and structure pass.
 - Constraints for modes func and shift (sdc, constrained, exceptions pass).
-- The flow to GDS: synthesis, floorplan, power grid, placement with sixteen
-  scan chains, clock trees with the divider at the root and the macros on the
-  register tree, repair one corner a session, global route with incremental
-  repair, bounded detailed routing, an ECO stage by Vt swaps that changes no
-  wire, fill, views and GDS. DRC and LVS pass.
-- `make signoff` from a clean checkout to a verdict (R15, R16).
+- The flow to GDS and the hand-off views (`make views`): synthesis,
+  floorplan, power grid, placement with sixteen scan chains and input port
+  buffers, clock trees with the divider at the root, repair one corner and
+  mode a session after the trees and on the global routes, bounded detailed
+  routing, an ECO stage by Vt swaps that changes no wire, fill, GDS, abstract
+  LEF, SPEF, Liberty models at SS and FF and resolved SDC. DRC and LVS pass.
+- `make signoff` from a clean checkout to a verdict in one run (R18).
 - The project's own checks, each seen to fail on its bad input
-  (`make own-checks-negative`); on the routed layout crossing spread, SLVT
-  share, four-state and scan shift pass.
+  (`make own-checks-negative`); on the routed layout SLVT share, four-state
+  and scan shift pass.
 
 ### Open
 
-- Hold: 139 endpoints at FF (-48.8 ps) and a few at TT and SS, mostly scan
-  inputs between FIFO slots and head words; in mode shift, removal at the
-  reset synchronizers (-86.5 ps) and hold on ring write data. The ECO adds no
-  cell, because detailed routing on the routed database rerouted every net
-  (R14), so these misses stay until a layout pass repairs them before
-  routing.
-- Setup -15.1 ps on nine result-bus input paths.
-- Clock trees: skew 121.2 ps and insertion 472.1 ps against 80 and 350; clock
-  pin slew 73.2 ps at TT against 60. Three clock nets detoured over M6, the
-  only horizontal layer across the macro band (R13).
-- Slew: 83 pins at SS, the worst the ring clock mux's select input; 29 inputs
-  without a port buffer.
-- IR drop 3.0 % on VDD against 2.5 %.
-- 20 routing markers, most between VSS and pins at the west edge on M6.
-- Placement puts part of FIFO 7's collection chain in the east column instead
-  of the south strip (R13).
+- Hold after routing at FF and in mode shift, and removal at the reset
+  synchronizers in shift (R18). The flow now repairs both on the global
+  routes, one corner and mode a session (FF -47.4 to +2.5 ps on R16's routes,
+  R17); a whole run has to confirm it.
+- Port budgets were timed against a stale reference register in every flow
+  session (R17): the flow saw +23.4 ps where sign-off saw -15.1 ps. Fixed on
+  main, unconfirmed by a whole run.
+- Clock trees: skew, crossing spread and insertion fail the own checks, by
+  far more in R18 than in R16, because the tree stage on eight threads built
+  a different clk_half tree from the same placement. The stage now runs on
+  one thread. Clock-pin slew 72.5 ps at TT (SRAM clock pins now buffered,
+  R17).
+- Slew on the test_mode nets (62 pins) and 29 inputs without a port buffer;
+  both repaired in the flow on main (R17), unconfirmed.
+- IR drop 3.09 % on VDD; the grid on main gives 1.46 % on R16's database.
+- 14 routing markers, most between VSS and M6 pins at the west edge; pins on
+  main stay off the strap rows. One M4 marker where the descriptor tables
+  abut is not addressed.
+- Global route of R19's placement needed about 45 minutes and over 200 extra
+  iterations, against 3 to 10 minutes in R16 and R18, with overflow on M6
+  near the macro band's edges; the cause is not yet known.
 - Three mutants survive; the run record R06 says why.
 - Double-width clock nets cannot pass the kit's M5 to M7 width tables, so
   clock nets keep double spacing only.
@@ -140,6 +147,6 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | runs/ | table of runs and run records |
 
 `doc/images/wfm_tile_routed.png` is the picture that `make signoff` writes
-(`build/flow/6_final.png`, flow/picture.py) from the GDS of the named run;
+(`build/flow/6_final.png`, flow/picture.py) from the GDS of the named run, here drawn again from R18's GDS with the current colours;
 `doc/images/wfm_tile_place.png` is written by `make picture-place` from a
 placed database (run R08).
