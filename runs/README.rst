@@ -192,6 +192,16 @@ run follows the table.
      - DRC and LVS pass; 14 router markers
      - 56,905
      - 9,884.3
+   * - R19 make signoff, stopped in detailed routing
+     - a21c069
+     - global route
+     - +1.6 (global route)
+     - 0
+     - +9.3 FF, +10.0 FF in shift
+     - 0
+     - not routed in detail
+     - 58,042 (17,055 buffers)
+     - 9,874.0
 
 Each record is the file of its run's number in this folder. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and

@@ -27,9 +27,10 @@ signoff/pending, and three of the project's own clock checks fail. Only a
 so sign-off's timing is the flat timing.
 
 The flow on main has changed since R18. Each change was tried on the stage it
-changes, on the databases of the previous build (run R17), and the whole run
-of the new flow (R19, commit a21c069) was still routing when these figures
-were written, so none of the R17 gains is confirmed by sign-off yet.
+changes, on the databases of the previous build (run R17). The whole run of
+the new flow (R19, commit a21c069) met setup at SS and hold at SS and FF, in
+both modes, on the global routes, and was stopped in detailed routing at the
+end of the session, so none of the R17 gains is confirmed by sign-off yet.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -99,9 +100,11 @@ through the SRAMs are estimates, since their timing views are typical only.
 - 14 routing markers, most between VSS and M6 pins at the west edge; pins on
   main stay off the strap rows. One M4 marker where the descriptor tables
   abut is not addressed.
-- Global route of R19's placement needed about 45 minutes and over 200 extra
-  iterations, against 3 to 10 minutes in R16 and R18, with overflow on M6
-  near the macro band's edges; the cause is not yet known.
+- Global route of R19's placement needed 41 minutes and five rounds of extra
+  iterations, against 3 to 10 minutes in R16 and R18. Both placements leave
+  the same overflow on M6 near the macro band's edges after three
+  iterations, so the cause lies in the router's convergence, not yet
+  understood.
 - Three mutants survive; the run record R06 says why.
 - Double-width clock nets cannot pass the kit's M5 to M7 width tables, so
   clock nets keep double spacing only.
