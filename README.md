@@ -105,6 +105,11 @@ through the SRAMs are estimates, since their timing views are typical only.
   the same overflow on M6 near the macro band's edges after three
   iterations, so the cause lies in the router's convergence, not yet
   understood.
+- Weaknesses seen in the R17 trials and not yet handled: M5 and M7 pins on
+  the south and north edges (16 and 8) lie in supply strap columns, as the
+  west M6 pins did, without markers so far; the worst VSS drop sits in a
+  channel with one M5 strap a net; the new M8 and M9 pitches move the supply
+  pins of the abstract LEF.
 - Three mutants survive; the run record R06 says why.
 - Double-width clock nets cannot pass the kit's M5 to M7 width tables, so
   clock nets keep double spacing only.
