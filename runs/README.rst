@@ -194,12 +194,12 @@ run follows the table.
      - 9,884.3
    * - R19 make signoff, stopped in detailed routing
      - a21c069
-     - global route
+     - detailed route, first iteration
      - +1.6 (global route)
      - 0
-     - +9.3 FF, +10.0 FF in shift
+     - +9.3 FF, +10.0 FF in shift (global route)
      - 0
-     - not routed in detail
+     - 25,479 router markers after the first iteration
      - 58,042 (17,055 buffers)
      - 9,874.0
 

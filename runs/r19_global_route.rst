@@ -2,8 +2,8 @@ R19: the R17 flow through global route
 ======================================
 
 ``make signoff THREADS=8`` started in a clean clone of commit a21c069, the
-first commit with all of R17's repairs. It was stopped in detailed routing
-at the end of the session, so it has no sign-off verdict. An earlier start at
+first commit with all of R17's repairs. It was stopped in the second
+iteration of detailed routing, so it has no sign-off verdict. An earlier start at
 50ffbb0 was stopped after 33 minutes of global route: its global route
 session read the constraints only after routing, so the router found no
 clock net (2,215 in R16) and routed the trees as signals. a21c069 reads them
@@ -69,10 +69,18 @@ database handed to detailed routing had 58,042 cells (17,055 buffers) and
 modes, on the global route's parasitics. SS setup after the last FF pass was
 not read.
 
+Detailed route
+--------------
+
+The first router iteration took 22.5 minutes and left 25,479 markers
+(23,271 in R16), most of them on M2 and M3 (3,720 and 2,645 to recheck,
+2,655 and 988 shorts). The build was stopped early in the second iteration,
+because it could not have reached sign-off within the session.
+
 Not run
 -------
 
-Detailed routing, the ECO stage, sign-off and the own checks did not run on
-this build, so no figure of R17's repairs is confirmed by sign-off. The next
+The rest of detailed routing, the ECO stage, sign-off and the own checks did
+not run on this build, so no figure of R17's repairs is confirmed by sign-off. The next
 whole build also carries the tree stage on one thread (from 4a6116f), so its
 tree will differ from R19's.

@@ -29,8 +29,9 @@ so sign-off's timing is the flat timing.
 The flow on main has changed since R18. Each change was tried on the stage it
 changes, on the databases of the previous build (run R17). The whole run of
 the new flow (R19, commit a21c069) met setup at SS and hold at SS and FF, in
-both modes, on the global routes, and was stopped in detailed routing at the
-end of the session, so none of the R17 gains is confirmed by sign-off yet.
+both modes, on the global routes, and was stopped in the second iteration of
+detailed routing (25,479 markers after the first, 23,271 in R16), so none of
+the R17 gains is confirmed by sign-off yet.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
