@@ -75,7 +75,7 @@ Detailed route
 The first router iteration took 22.5 minutes and left 25,479 markers
 (23,271 in R16), most of them on M2 and M3 (3,720 and 2,645 to recheck,
 2,655 and 988 shorts). The build was stopped early in the second iteration,
-because it could not have reached sign-off within the session.
+because it could not have reached sign-off in the time that was left.
 
 Not run
 -------
