@@ -311,6 +311,12 @@ about 4,000 short, so the planned size is corrected to about 46,000 placed
 cells before the clock trees and hold repair. Nothing is added to reach the
 old figure.
 
+The sign-off limits give a cell count of 100,000. It is the ceiling of the
+sign-off size check, which lets synthesis reach at most 1.5 times it, and it
+is set at twice the plan's estimate because synthesis settings alone move the
+count by about half. It is not the planned size. The last whole run placed
+56,905 cells after routing (run R18).
+
 At D = 6 the cell area at synthesis is 7,162 um2 and the macros take
 12,640 um2. At 53 % utilization and 1.3:1 the die is 220.4 x 169.6 um
 (37,376 um2), and the east column beside the last bank is 34.9 um wide, above
@@ -460,6 +466,11 @@ clk_core insertion. Clock nets route on M5 to M7 with double spacing. The
 plan asked for double width as well, but the kit's M5 to M7 width tables
 allow only 1, 5, 9 and so on times the minimum width, so double width cannot
 pass the router's rules.
+
+The tree stage runs on one thread. On eight threads two builds from one
+placement gave different trees, with clk_half arrivals about 100 ps apart in
+spread (runs R16 and R18); on one thread two builds were identical, in the
+same run time.
 
 Scan
 ----

@@ -18,8 +18,11 @@ proc snap {value grid} {
 }
 
 # OUTLINE
-set utilization 0.53
-set aspect 1.3
+# The outline is frozen at the size first derived from the synthesized area
+# at 53 % utilization and an aspect of 1.3 (220.428 x 169.560 um, 37,375.8
+# um2), so that a netlist change no longer moves it. The floorplan check
+# fails when the synthesized cells and macros leave the utilization window
+# inside this core.
 set width_floor 200.0
 set macro_edge_gap 14.0
 
@@ -39,10 +42,8 @@ foreach inst [$block getInsts] {
 # outer supply rails lie inside the die and take their vias.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {$row_height + sqrt($row_height * $row_height + $core_area / $aspect)}]
-set die_height [format %.3f [snap $die_height [expr {2 * $row_height}]]]
-set die_width [format %.3f [snap [expr {$die_height * $aspect}] $site_width]]
+set die_width 220.428
+set die_height 169.560
 set core_top [format %.3f [expr {$die_height - $row_height}]]
 if {$die_width < $width_floor} {
   error "die width $die_width um is below the $width_floor um floor of the macro band"

@@ -95,3 +95,8 @@ min = 8.0
 [[goal]]
 figure = "bench_underflows"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 37370.0
+max = 37380.0
