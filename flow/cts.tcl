@@ -25,7 +25,6 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 # The tree buffers are SLVT, the fastest flavour, to shorten the insertion
 # delay; they are about 2 % of the cells, against the SLVT share limit of 25 %.
 set root_buffer_cell BUFx12_ASAP7_75t_L
-set tree_buffer_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set delay_cell BUFx2_ASAP7_75t_L
 set isolation_cell BUFx2_ASAP7_75t_L
 
@@ -192,6 +191,7 @@ proc add_delay {net cell {label delay}} {
   return $delayed
 }
 
+set mux_trees {}
 foreach mux_name {u_half_mux u_quarter_mux u_ring_mux} {
   set mux [$block findInst u_clock_reset.$mux_name.u_mux]
   $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
@@ -201,7 +201,7 @@ foreach mux_name {u_half_mux u_quarter_mux u_ring_mux} {
       [$driver getInst] swapMaster [$db findMaster INVx3_ASAP7_75t_L]
     }
   }
-  add_delay [[$mux findITerm Y] getNet] $root_buffer_cell drive
+  dict set mux_trees $mux_name [add_delay [[$mux findITerm Y] getNet] $root_buffer_cell drive]
 }
 
 # ROOT REGISTER OUTPUTS
@@ -249,79 +249,146 @@ puts "root registers: $isolated loads moved behind isolation buffers"
 detailed_placement
 
 # CLOCK TREES
-# The wires are estimated as M5, on which the trees are routed, instead of
-# the kit's average clock wire. The builder still balances the branches
-# under the root with delay buffers of its own, and those on the divider
-# branch are taken out below. The roots are balanced by hand after that.
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $root_buffer_cell -buf_list $tree_buffer_cells \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -delay_buffer_derate 0
-set_propagated_clock [all_clocks]
+# The trees are built here by clustering rather than by the tree builder,
+# whose binary H-tree put seven buffer levels under the core root. Sinks are
+# grouped by halving the longer side of their box until a group fits its
+# level's count and span, and each group gets a buffer at its centre. Every
+# clock gets the same four levels (leaf, tap, trunk, spine) of the same cells, so
+# the trees track from SS to FF. The FIFO slot clock gates join the core tree
+# at the trunk, beside the taps, so that a gated register also sits two
+# buffers below a trunk buffer.
+set leaf_cell BUFx12_ASAP7_75t_SL
+set upper_cell BUFx16f_ASAP7_75t_SL
+set gate_cell ICGx4_ASAP7_75t_L
+set tree_levels {
+  leaf  24  20.0
+  tap   10  60.0
+  trunk  8 120.0
+  spine  4 250.0
+}
 
-# DIVIDER BRANCH
-# The tree builder puts a small tree of its own on the root net and delays
-# the divider registers and the test delay to the latency of the core tree,
-# which would start the divided trees a whole core insertion late. The
-# registers and both delays go back onto the root, the mux legs onto the test
-# delay, and the buffers that served them alone are removed.
-proc branch_drivers {iterm stop_nets} {
-  set found {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [lsearch -exact $stop_nets [$net getName]] < 0} {
-    set driver {}
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    lappend found $driver
-    set net [[$driver findITerm A] getNet]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu) - 1.0}] \
+                           [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMax] / double($dbu) + 1.0}]]
   }
-  return $found
 }
 
-set delay_inputs [list [$test_delay findITerm A] [$core_delay findITerm A]]
-set branch_buffers {}
-foreach iterm [concat $divider_pins $test_pins $delay_inputs] {
-  lappend branch_buffers {*}[branch_drivers $iterm {clk_core_root clk_core_test}]
+# A group's centre that falls on a macro moves to the nearest edge of it.
+proc off_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                   [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+  }
+  return [list $x $y]
 }
-set branch_buffers [lsort -unique $branch_buffers]
-foreach iterm $delay_inputs {
-  $iterm disconnect
-  $iterm connect $root_net
+
+proc split_items {items count span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $count && max($width, $height) <= $span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_items [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+            [split_items [lrange $sorted $half end] $count $span]]
 }
-foreach iterm $divider_pins {
-  $iterm disconnect
-  $iterm connect $root_net
+
+proc item_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $iterm [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
-foreach iterm $test_pins {
-  $iterm disconnect
-  $iterm connect $test_net
+
+# One level: each group of items hangs on a new buffer, whose input pin is
+# an item of the next level.
+proc build_level {items count span cell prefix} {
+  set next {}
+  set index 0
+  foreach group [split_items $items $count $span] {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 1]}]
+      set y [expr {$y + [lindex $item 2]}]
+    }
+    lassign [off_macros [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] x y
+    set buffer [new_cell $cell clkbuf_${prefix}_$index $x $y]
+    set net [new_net clknet_${prefix}_$index]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    lappend next [item_of [$buffer findITerm A]]
+    incr index
+  }
+  return $next
 }
-set removed 0
-set changed 1
-while {$changed} {
-  set changed 0
-  set kept {}
-  foreach inst $branch_buffers {
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-      }
-      incr removed
-      set changed 1
+
+proc build_tree {net levels {gates_at {}}} {
+  regsub -all {[^A-Za-z0-9_]+} [$net getName] _ base
+  set items {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [item_of $iterm]
     } else {
-      lappend kept $inst
+      lappend items [item_of $iterm]
     }
+    $iterm disconnect
   }
-  set branch_buffers $kept
+  set sinks [llength $items]
+  set counts {}
+  foreach {level count span} $levels {
+    if {$level eq $gates_at} {
+      lappend items {*}$gates
+      set gates {}
+    }
+    set cell [expr {$level eq "leaf" ? $::leaf_cell : $::upper_cell}]
+    set items [build_level $items $count $span $cell ${level}_$base]
+    lappend counts "[llength $items] $level"
+  }
+  lappend items {*}$gates
+  foreach item $items {
+    [lindex $item 0] connect $net
+  }
+  puts "clock tree [$net getName]: $sinks sinks, [join $counts {, }], [llength $items] on the root"
 }
-puts "divider branch: $removed buffers removed, [llength $branch_buffers] shared with other sinks"
+
+set slot_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster $gate_cell]
+    lappend slot_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+build_tree $core_net $tree_levels trunk
+foreach mux_name {u_half_mux u_quarter_mux u_ring_mux} {
+  build_tree [dict get $mux_trees $mux_name] $tree_levels
+}
+foreach net $slot_nets {
+  build_tree $net [lrange $tree_levels 0 2]
+}
+set_propagated_clock [all_clocks]
 
 # MACRO CLOCK PINS
 # A macro clock pin (25 fF) loads a leaf like sixty register clock pins, and
@@ -390,6 +457,164 @@ foreach iterm $sram_pins {
 }
 estimate_parasitics -placement
 
+# TREE BALANCE
+# The spine and trunk wires differ in length, so subtrees under one root
+# arrive up to 200 ps apart at SS, and a gated slot register sits a clock
+# gate later than a free register beside it. Going down the levels, every
+# buffer or gate whose registers are early on average against the latest of
+# its level and clock gets delay cells at its input. Cells rather than wire
+# make up the difference, so that it tracks from SS to FF.
+set balance_tolerance 10.0
+set delay_cell_small BUFx2_ASAP7_75t_L
+set delay_step 22.0 ;# ps of one delay cell at SS
+set root_nets {clk_core_root clk_core_test}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc sink_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \^(min|max) (\S+) \^ \(clock prop\)} [$path tag] -> - clock]} {
+        continue
+      }
+      dict set found $clock $side [expr {[$path arrival] * 1e12}]
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# The tree cell of a level that lies above a sink, and the pin that a delay
+# goes in front of.
+proc level_of {inst} {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return tap
+  }
+  if {[string match *_u_macro_clock $name]} {
+    return leaf
+  }
+  foreach level {leaf tap trunk spine} {
+    if {[string match clkbuf_${level}_* $name]} {
+      return $level
+    }
+  }
+  return {}
+}
+
+proc input_of {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc level_means {level} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set owner {}
+    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+      if {[lsearch -exact $::root_nets [$net getName]] >= 0} {
+        break
+      }
+      set driver [net_driver $net]
+      if {$driver eq {}} {
+        break
+      }
+      if {[level_of $driver] eq $level} {
+        set owner $driver
+        break
+      }
+      set input [input_of $driver]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$owner eq {}} {
+      continue
+    }
+    dict for {clock sides} [sink_arrival $pin] {
+      if {[dict size $sides] == 2} {
+        dict lappend times $clock [$owner getName] [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
+      }
+    }
+  }
+  set means {}
+  dict for {clock owners} $times {
+    set sums {}
+    foreach {owner time} $owners {
+      dict lappend sums $owner $time
+    }
+    dict for {owner values} $sums {
+      dict set means $clock $owner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $means
+}
+
+proc delay_input {inst_name} {
+  set inst [$::block findInst $inst_name]
+  set input [input_of $inst]
+  set net [$input getNet]
+  regsub -all {[^A-Za-z0-9_]+} $inst_name _ base
+  set index 0
+  while {[$::block findInst ${base}_balance_$index] ne "NULL"} {
+    incr index
+  }
+  lassign [$inst getLocation] x y
+  set cell [new_cell $::delay_cell_small ${base}_balance_$index [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  set delayed [new_net ${base}_balanced_$index]
+  $input disconnect
+  $input connect $delayed
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $delayed
+}
+
+set ::clock_tree_built 1
+set balance_cells 0
+foreach level {spine trunk tap} {
+  set targets {}
+  for {set round 0} {$round < 2} {incr round} {
+    set added 0
+    dict for {clock owners} [level_means $level] {
+      set earliest [tcl::mathfunc::min {*}[dict values $owners]]
+      if {![dict exists $targets $clock]} {
+        dict set targets $clock [tcl::mathfunc::max {*}[dict values $owners]]
+      }
+      set latest [dict get $targets $clock]
+      puts [format "balance %s %d: %s %d cells, %.1f to %.1f ps, target %.1f ps" $level $round $clock [dict size $owners] $earliest [tcl::mathfunc::max {*}[dict values $owners]] $latest]
+      dict for {owner time} $owners {
+        set short [expr {$latest - $time}]
+        if {$short <= $balance_tolerance} {
+          continue
+        }
+        set count [expr {max(1, int(($short - $balance_tolerance / 2.0) / $delay_step))}]
+        for {set step 0} {$step < $count} {incr step} {
+          delay_input $owner
+        }
+        incr added $count
+      }
+    }
+    incr balance_cells $added
+    if {!$added} {
+      break
+    }
+  }
+}
+puts "tree balance: $balance_cells delay cells"
+
 # ROOT BALANCE
 # The divided trees start a clock-to-output after the root, and the trees
 # differ in depth. Each root that is early against the latest of clk_core,
@@ -398,7 +623,6 @@ estimate_parasitics -placement
 # The delay cells are strong buffers, because the core root drives a long
 # wire to the first buffer of its tree, and a weak cell there adds 70 ps at a
 # step.
-set ::clock_tree_built 1
 set balance_tolerance 10.0
 
 # Roots are balanced on the early arrivals, scaled back by the early derate.

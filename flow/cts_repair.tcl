@@ -70,8 +70,28 @@ if {$pass eq "final"} {
   # the minimum there, and a double width fails every wire (RECTONLY,
   # WIDTHTABLE). The rule is set after repair, which stops on tree nets that
   # already carry one (ODB-0445).
+  # Only the nets above the leaves take it. They are the long ones, and with
+  # the rule on every clock net an incremental global route during repair
+  # stopped on an edge whose usage had wrapped below zero (GRT-0228).
   create_ndr -name clock_double -spacing {M5:M7 *2}
-  assign_ndr -ndr clock_double -all_clocks
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clknet_leaf_* [$net getName]]} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne {} && [string match ICG* [[$driver getMaster] getName]]} {
+      continue
+    }
+    assign_ndr -ndr clock_double -net [$net getName]
+    incr ruled
+  }
+  puts "clock routing rule on $ruled nets"
 }
 
 stage_report 5_cts_${pass}
