@@ -15,15 +15,17 @@ set_case_analysis 1 [existing ports scan_en]
 # clk_ring feeds only the functional leg of the ring clock mux, which is off in
 # shift, and the tester holds it low.
 set_case_analysis 0 [existing ports clk_ring]
+# The tester holds both resets released for the whole shift (interface
+# specification, section Resets), so no reset edge is timed in this mode.
+set_case_analysis 1 [existing ports rst_core_n rst_ring_n]
 
 source /opt/signoff/sdc.tcl
 
 # PORTS
 # The tester drives and samples every port on scan_clk and keeps 40 % of the
-# period outside the tile each way. The resets are plain inputs here, because
-# the synchronizers are bypassed.
+# period outside the tile each way.
 set outside [at_mean_arrival scan_clk]
-set tester_inputs [existing ports scan_in* rst_core_n rst_ring_n div_sync cmd_valid* cmd_data* cmd_start \
+set tester_inputs [existing ports scan_in* div_sync cmd_valid* cmd_data* cmd_start \
     result_in_data* result_in_valid ring_in_data* ring_in_frame]
 set tester_outputs [existing ports scan_out* cmd_ready* sample_data* sample_valid* result_out_data* \
     result_out_valid ring_out_data* ring_out_frame]

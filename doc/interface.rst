@@ -466,3 +466,9 @@ starts within three cycles of its clock after a reset pin rises may be treated
 as arriving during the reset: a ring frame that starts then may be dropped
 (ring reset) or answered with status 0x80 (core reset). A frame that starts
 five or more clk_ring cycles after the release is served normally.
+
+In mode shift (``test_mode`` and ``scan_en`` high) the tester holds
+``rst_core_n`` and ``rst_ring_n`` high for the whole of the shift. The reset
+synchronizers are bypassed in that mode, so a reset edge would reach their
+asynchronous pins straight from the port, and shift therefore times no reset
+path. Resets are applied with ``scan_en`` low.
