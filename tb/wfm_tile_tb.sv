@@ -1052,6 +1052,134 @@ module wfm_tile_tb;
     core_reset(60.0, 1'b0);
     play(8'hFF, commands, 2);
     check_status(8'h00);
+
+    // test mode at the core rate, then func again on the grid
+    load_segment(24, 690, 2, 1);
+    test_mode_playback(690);
+    play(8'hFF, commands, 1);
+    check_status(8'h00);
+  endtask
+
+  // TEST MODE
+
+  // With test_mode high the bypass muxes clock the clk_half, clk_quarter and clk_ring domains from clk_core and
+  // the reset synchronizers are bypassed, so every clk_core edge is an edge of every domain. The functional
+  // monitors follow the divided phases, so they are held off here, and the mode is changed only in reset
+  // because the mux outputs can glitch. scan_en stays low, so the registers keep their function.
+  task automatic test_mode_playback(input int first_word);
+    int delay [4] = '{8, 10, 12, 14};
+    logic [7:0] ring_bytes [5];
+    logic [127:0] word;
+    longint base;
+    longint strobe_edge;
+    longint taken;
+    longint first_beat;
+    longint ring_first;
+    logic expected;
+    logic [63:0] expected_data;
+    real reset_start;
+
+    // enter under both resets
+    wait_channels_idle(100000.0);
+    wait_core_offset();
+    reset_start = $realtime;
+    core_reset_assert();
+    ring_reset_assert();
+    checks_on = 1'b0;
+    ring_checks_on = 1'b0;
+    cmd_valid = '0;
+    cmd_data = '0;
+    cmd_start = 1'b0;
+    wait_core(4);
+    test_mode = 1'b1;
+    for (int i = 0; i < 5; i++)
+      ring_bytes[i] = (i == 0) ? 8'h02 : 8'($urandom);
+    #(reset_start + 50.0 - $realtime);
+
+    // Both resets are released together. Commands for engines 0 to 3 are offered for one clk_core cycle
+    // each on edges base + 6 to base + 9, the strobe follows on base + 10, and a five-byte frame for the next
+    // node arrives on base + 12 to base + 16.
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    core_reset_active = 1'b0;
+    ring_reset_active = 1'b0;
+    base = core_edge;
+    strobe_edge = base + 10;
+    ring_first = base + 12;
+    for (longint n = base + 1; n <= base + 70; n++) begin
+      @(negedge clk_core);
+
+      // outputs launched on edge n
+      for (int e = 0; e < 8; e++) begin
+        taken = base + 6 + e;
+        first_beat = strobe_edge + START_LATENCY + ((e < 4) ? delay[e] : 0);
+        if (n >= base + 5) begin
+          if (e >= 4 || n < taken)
+            expected = 1'b1;
+          else if (n <= first_beat + 3)
+            expected = 1'b0;
+          else
+            expected = (n > first_beat + 3 + READY_RETURN_QUARTERS) ? 1'b1 : cmd_ready[e];
+          if (cmd_ready[e] !== expected)
+            fail($sformatf("test mode: channel %0d cmd_ready %b on edge %0d, expected %b (command on edge %0d)", e,
+                           cmd_ready[e], n - base, expected, taken - base));
+        end
+        expected = (e < 4) && n >= first_beat && n < first_beat + 4;
+        expected_data = '0;
+        if (expected) begin
+          word = bank_image[first_word + int'((n - first_beat) / 2)];
+          expected_data = ((n - first_beat) % 2 == 0) ? word[63:0] : word[127:64];
+        end
+        if (sample_valid[e] !== expected || sample_data[64*e +: 64] !== expected_data)
+          fail($sformatf("test mode: channel %0d valid %b data %016h on edge %0d, expected %b %016h (start %0d)", e,
+                         sample_valid[e], sample_data[64*e +: 64], n - base, expected, expected_data,
+                         first_beat - base));
+      end
+      expected = n >= ring_first && n < ring_first + 5;
+      expected_data = '0;
+      if (expected)
+        expected_data[7:0] = (n == ring_first) ? ring_bytes[0] - 8'h01 : ring_bytes[n - ring_first];
+      if (ring_out_frame !== expected || (expected && ring_out_data !== expected_data[7:0]))
+        fail($sformatf("test mode: ring_out_frame %b data %02h on edge %0d, expected %b %02h (frame from edge %0d)",
+                       ring_out_frame, ring_out_data, n - base, expected, expected_data[7:0], ring_first - base));
+
+      // inputs sampled on edge n + 1
+      cmd_valid = '0;
+      if (n + 1 >= base + 6 && n + 1 <= base + 9) begin
+        cmd_valid[n + 1 - base - 6] = 1'b1;
+        cmd_data[16*(n + 1 - base - 6) +: 16] = {8'(delay[n + 1 - base - 6]), 8'd24};
+      end
+      cmd_start = (n + 1 == strobe_edge);
+      ring_in_frame = (n + 1 >= ring_first && n + 1 < ring_first + 5);
+      ring_in_data = ring_in_frame ? ring_bytes[n + 1 - ring_first] : 8'h00;
+    end
+    cmd_data = '0;
+
+    // leave under both resets, with the divider phase set again on the grid
+    wait_core_offset();
+    reset_start = $realtime;
+    core_reset_assert();
+    ring_reset_assert();
+    wait_core(4);
+    test_mode = 1'b0;
+    wait_core(8);
+    pulse_div_sync(0);
+    @(negedge clk_core);
+    last_sample_valid = sample_valid;
+    last_sample_data = sample_data;
+    last_cmd_ready = cmd_ready;
+    rx_current = '0;
+    rx_current_length = 0;
+    checks_on = 1'b1;
+    ring_checks_on = 1'b1;
+    #(reset_start + 60.0 - $realtime);
+    wait_core_offset();
+    core_reset_release();
+    ring_reset_release();
+    wait_core(4 * (RESET_READY_QUARTERS + 1));
+    wait_ring(6);
+    clear_underflow(8'hFF);
   endtask
 
   // TEST: CORE RESET

@@ -111,7 +111,8 @@ through the SRAMs are estimates, since their timing views are typical only.
   west M6 pins did, without markers so far; the worst VSS drop sits in a
   channel with one M5 strap a net; the new M8 and M9 pitches move the supply
   pins of the abstract LEF.
-- Three mutants survive; the run record R06 says why.
+- Three mutants survive (synchronizer clock edge, urgent bit on load, bank 0
+  ring_reading); the run record R21 says why.
 - Double-width clock nets cannot pass the kit's M5 to M7 width tables, so
   clock nets keep double spacing only.
 - The limits file gives a planned size of 100,000 cells, twice the
