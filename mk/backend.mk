@@ -101,9 +101,9 @@ signoff-run:
 	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.gds FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS)
 	status=0; \
 	timeout 6h signoff run signoff/wfm_tile.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) views FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	$(MAKE) own-checks FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.png FLOW_DIR=$(SIGNOFF_FLOW_DIR) || status=1; \
-	$(MAKE) views FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 .PHONY: cts route eco finish views signoff signoff-run
