@@ -1,107 +1,270 @@
 Integration notes
 =================
 
-These notes are for the chip team that places four ``wfm_tile`` instances.
-The ports, protocols and reset rules themselves are in the interface
-specification.
+The chip carries four ``wfm_tile`` instances. Each is a hard block of
+220.428 x 169.560 um, built flat in the ASAP7 kit, with signals on M7 and below
+and its supply pins on M8 and M9. Ports, protocols and reset behaviour are
+defined in the interface specification. Figures below come from run R18
+(commit 24e5ed6), the last whole ``make signoff``, unless another run is
+named. R18 ended with ``SIGNOFF OPEN``, so the tile is not signed off, and
+signoff/pending lists each miss with its figure.
+
+Tiles on the chip
+-----------------
+
+The four tiles stand in one column, all in orientation R0, with the north
+edge of each facing the south edge of the next. Every result_out pin lies at
+the x of the result_in pin of the same bit, so the result bus runs straight
+up the column. The command, ring, reset and test pins are on the west edge,
+and the sample streams leave on the east edge. A mirrored tile would reverse the
+result bus (MX) or move its band to the east end (MY), so neither is used.
+
+* The abstract blocks every metal layer over the whole outline (see
+  Keep-outs), so clk_core and div_sync, which enter at the centre of the
+  south edge, need a channel between two tiles. The result-bus wires cross
+  the same channel straight.
+* The ring runs from tile to tile along the west edges. The ring master
+  addresses a tile by hop count, 0 for the first tile after it (interface
+  specification, section Ring).
+* result_out is valid 1000 - 550 = 450 ps after the tile's mean clock
+  arrival, and the next tile's result_in budget ends at 550 ps, so the wire
+  and the clock offset between two tiles share 100 ps. On the ring
+  10 - 4 - 4 = 2 ns are left for the wire between tiles.
+* The constraints drive every input with BUFx2_ASAP7_75t_L and load every
+  output with 5 fF. The chip times a weaker driver or a heavier load flat.
+
+Pins
+----
+
+flow/floorplan.tcl spreads the pins of each group evenly over its span, and
+they take the listed layers in turn. The macro band lies at y 43.2 to
+127.2 um (R18). Each pin is 0.192 um deep and 0.032 um wide. The abstract LEF
+written from R18's final database matches that database's DEF in all 1,236
+signal pins, by layer and position.
+
+======  ================  ======  ====  =====  ==========================================
+edge    span (um)         layers  pins  pitch  ports, in order
+======  ================  ======  ====  =====  ==========================================
+west    y 129.2 to 167.6  M4, M6  73    0.53   from the top cmd_valid[0], cmd_data[0] to
+                                               [15], cmd_ready[0], engines 1 to 3 alike,
+                                               cmd_start lowest
+west    y 45.2 to 125.2   M6      55    1.45   from the top ring_in_data[0] to [7],
+                                               ring_in_frame, ring_out_data[0] to [7],
+                                               ring_out_frame, clk_ring, rst_core_n,
+                                               rst_ring_n, test_mode, scan_en, scan_in[0]
+                                               to [15], scan_out[0] to [15]
+west    y 2.0 to 41.2     M4, M6  72    0.54   engines 4 to 7 as above, engine 4 at the top
+east    y 2.0 to 167.6    M4, M6  520   0.318  from the top sample_valid[0], sample_data[0]
+                                               to [63], channels 1 to 7 alike
+south   x 2.0 to 51.3     M5, M7  257   0.192  from the west result_in_data[0] to [255],
+                                               result_in_valid
+north   x 2.0 to 51.3     M5, M7  257   0.192  result_out in the same order, at the same x
+south   x 109.2 to 111.2  M5      2     1.0    clk_core (x 109.69 in R18), div_sync
+                                               (x 110.70)
+======  ================  ======  ====  =====  ==========================================
+
+Pins snap to the nearest track. Because M5 and M7 tracks differ, neighbouring
+result pins stand 0.14 and 0.244 um apart in turn (R18). The flow on main
+moves an M6 pin that falls in the row of an M6 supply strap pair (1.04 um in
+every 10.8 um) to the nearer side of that row, by at most 0.52 um. R18
+predates that change, and its M6 pins lie on the even spread.
 
 Clocks
 ------
 
-* clk_core comes from the chip PLL at 1.0 GHz and enters at the centre of the
-  south edge. The tile makes clk_half and clk_quarter itself. The chip's own
-  clk_quarter and clk_half registers that talk to the command and stream ports
-  must be in phase with the tile's, which div_sync sets.
-* Pulse div_sync on clk_core while rst_core_n is low, in every tile at once.
-  Any later pulse must come a multiple of four clk_core cycles after the first,
-  so that a tile reset alone and synchronized again keeps the phase of the
-  tiles that kept running. Without a pulse the divided clocks run at an
-  arbitrary phase.
-* clk_ring is asynchronous to clk_core. The ring crossing inside the tile
-  handles it.
-* In mode shift (test_mode and scan_en high) clk_core is the only clock, at
-  100 MHz, and feeds every register of the tile.
+clk_core enters at the centre of the south edge on M5, and clk_ring on the
+west edge on M6, beside the band. The chip launches and captures the command
+and stream ports on clocks in phase with the tile's clk_quarter and clk_half
+(interface specification, section Clocks).
+
+Every port budget counts from the mean arrival of its clock at the tile's
+registers, and the resolved SDC of the views names the register whose clock
+pin stands for that mean (``-reference_pin``). The chip balances its clock to
+that arrival. The insertion delay to expect is taken from the insertion-delay
+own check of the last whole run, which reports the latest clock sink,
+measured from the tile's clock pin on the routed database:
+
+===========  ======  =========  =========
+clock        target  R18 at SS  R18 at FF
+===========  ======  =========  =========
+clk_core     350 ps  425.6 ps   291.4 ps
+clk_half     420 ps  519.2 ps   368.8 ps
+clk_quarter  420 ps  370.9 ps   228.8 ps
+===========  ======  =========  =========
+
+The tree stage on main builds other trees than R18's, so the next whole run
+replaces these figures.
+
+* div_sync is sampled on clk_core with 0.5 ns of input delay. It is pulsed in
+  every tile at once while rst_core_n is low, and it is ignored outside core
+  reset. Without a pulse the divided clocks run at an arbitrary phase.
+* Every div_sync pulse comes a multiple of four clk_core cycles after the
+  first. A tile that is reset alone then takes the next pulse and keeps the
+  phase of the tiles that kept running, which ignore it. Any other spacing
+  moves the reset tile by one to three clk_core cycles (interface
+  specification, section Clocks).
+* In a simulation without delays a divided-clock register takes data from a
+  clk_core register one cycle early (specification, section Clocks), so
+  margins come from the reference model and not from chip simulation.
 
 Resets
 ------
 
-* rst_core_n and rst_ring_n are asynchronous, active low, and each must be held
-  for at least 50 ns. They may be used alone or together, in any order.
-* Bank and descriptor contents survive both resets. A core reset stops every
-  stream at once, with sample_valid low from the first clk_half edge of the
-  reset.
+Both resets are active low, asserted asynchronously at the pin and released
+through a two-stage synchronizer in each domain, so the chip needs no timed
+release. They may be asserted and released in any order. Each minimum below
+covers every synchronizer that the reset must reach. The first access after
+each reset is given in the interface specification, section Resets.
 
-Ring
+==========  =======  ===============================  ==============================================
+reset       minimum  clears                           alone
+==========  =======  ===============================  ==============================================
+rst_core_n  50 ns    clk_core, clk_half, clk_quarter  Every stream stops, and the engines, command
+                                                      port and underflow flags are cleared. Banks
+                                                      and descriptors keep their contents. A ring
+                                                      frame for the tile returns with status 0x80.
+rst_ring_n  50 ns    clk_ring                         The ring node is cleared and its frames are
+                                                      lost. Playback goes on.
+==========  =======  ===============================  ==============================================
+
+In mode shift the tester holds rst_core_n and rst_ring_n high for the whole
+shift, because the synchronizers are bypassed there. Resets are applied with
+scan_en low.
+
+Scan
 ----
 
-* The ring runs at 100 MHz, eight bits wide, with ring_in_frame high on every
-  byte. A frame is 21 bytes. Keep one frame on the ring at a time: send the
-  next frame only after the previous one has come back to the master.
-* Tiles are addressed by hop count: 0 for the first tile after the master,
-  1 for the next, and so on.
-* Load banks and descriptors while the engines are idle. A ring access during
-  playback is served only in bank cycles that no engine uses, so it cannot
-  cause an underflow, but it can wait for a long time.
-* A status byte of 0x80 means the tile's core side was in reset and nothing
-  was done. Send the frame again after the reset.
+The tile has sixteen full-scan chains, each inside one functional clock
+domain. In mode shift test_mode and scan_en are 1. test_mode switches the
+bypass muxes, which feed clk_core to the divided and ring trees, and bypasses
+the reset synchronizers. scan_en selects the scan path of every flop and
+drives the test enable of the FIFO clock gates. The scan clock enters on
+clk_core at 100 MHz, and clk_ring is held low. The tester keeps 4 ns of the
+10 ns period outside the tile on every port, each way. In mode func both
+enables are held at 0, and the scan ports keep a 0.5 ns budget against their
+chain's clock.
 
-Commands and streams
---------------------
+========  ===========  =====================
+chains    clock        flops per chain (R18)
+========  ===========  =====================
+0 to 10   clk_core     997 or 998
+11 to 13  clk_half     581, 581, 582
+14        clk_quarter  160
+15        clk_ring     184
+========  ===========  =====================
 
-* A command is taken on a clk_quarter edge with cmd_valid and cmd_ready high.
-  cmd_ready stays low until the command's stream has ended.
-* One cmd_start pulse starts every engine that holds a command. The first
-  sample of each engine leaves 20 clk_half cycles after the strobe plus the
-  engine's own delay, so channels can be deskewed in steps of 2 ns.
-* The stream ports have no backpressure. A channel with sample_valid low in the
-  middle of a segment has underflowed, which the status register records. The
-  design keeps every channel free of underflow with all eight engines on one
-  bank.
+R18 stitched 13,058 flops (build/flow/reports/4_scan_chains.rpt), and the
+scan-shift own check passed on all 16 chains over 1,254 shift cycles.
 
-Result bus
-----------
+Supply and IR drop
+------------------
 
-The result bus crosses the tile from south to north in exactly two clk_core
-cycles, with 550 ps of budget at each end against the tile's mean clock
-arrival. The south and north pins lie in one band over the west end of the
-die, at the same x, so tiles can be stacked.
+The VDD and VSS pins are the block's M8 and M9 straps, in VDD and VSS pairs
+over the whole core. flow/pdn.tcl rebuilds the pins from these two layers
+alone.
 
-Floorplan and power
--------------------
+=====  ==========  ==========  ==================  ==========  ===========
+layer  direction   width (um)  pair spacing (um)   pitch (um)  R18 pitch
+=====  ==========  ==========  ==================  ==========  ===========
+M8     horizontal  1.6         1.0 (0.4 in R18)    10.8        21.6
+M9     vertical    1.6         1.0 (0.4 in R18)    21.6        21.6
+=====  ==========  ==========  ==================  ==========  ===========
 
-* Supply straps and pins are on M8 and M9. Signals use M1 to M7 only, so the
-  chip can route over the tile on M8 and above between the supply straps.
-* For IR analysis each bank macro is taken at 4 mW and each descriptor macro
-  at 1 mW. The static drop limit is 2.5 % per rail; the chip's own drop adds to
-  the tile's.
+The requirements (section Targets) give the tile 2.5 % static drop per rail
+as its share of the chip's budget, and the chip's own drop to these pins adds
+to it. R18 measured 3.09 % on VDD, over that share. The grid on main gave
+1.46 % on VDD and 1.56 % on VSS on R16's database (trial R17), which a whole
+run has still to confirm. The tile draws 85.8 mW at the typical corner (R18).
+
+Keep-outs
+---------
+
+The abstract LEF is written with ``write_abstract_lef -bloat_occupied_layers``.
+R18's abstract blocks the whole outline on M1 to M9 and on the six Vt
+implant layers. The chip places no cell and routes no wire over the tile, and
+its power grid joins the M8 and M9 pins rather than passing over them.
 
 Hand-off views
 --------------
 
-The tile is delivered as GDS, an abstract LEF, the final netlist, one SDC for
-each mode (func and shift), SPEF, and a Liberty timing model for the three
-synchronous clocks at SS and FF, each model written in a session with one
-corner loaded. The views are built by ``make views`` from the routed database
-into build/flow/views:
+``make views`` writes the views from the final database into
+build/flow/views, with one OpenROAD run for each corner or mode
+(flow/views.tcl).
 
-.. list-table::
-   :header-rows: 1
+===================  ============================================  =====
+file                 view                                          pass
+===================  ============================================  =====
+wfm_tile.gds         layout, copied from 6_final.gds
+wfm_tile.lef         abstract, ``write_abstract_lef``              SS
+wfm_tile.v           final netlist without fill and taps
+wfm_tile_SS.spef     parasitics, ``extract_parasitics``            SS
+wfm_tile_FF.spef     parasitics, ``extract_parasitics``            FF
+wfm_tile_func.sdc    constraints of mode func, ``write_sdc``       SS
+wfm_tile_shift.sdc   constraints of mode shift, ``write_sdc``      shift
+wfm_tile_SS.lib      timing model, ``write_timing_model``          SS
+wfm_tile_FF.lib      timing model, ``write_timing_model``          FF
+===================  ============================================  =====
 
-   * - file
-     - view
-   * - wfm_tile.gds
-     - layout
-   * - wfm_tile.lef
-     - abstract, supply pins on M8 and M9
-   * - wfm_tile.v
-     - final netlist, fill and taps left out
-   * - wfm_tile_SS.spef, wfm_tile_FF.spef
-     - extracted parasitics
-   * - wfm_tile_SS.lib, wfm_tile_FF.lib
-     - timing model, arcs related to clk_core and clk_ring
-   * - wfm_tile_func.sdc, wfm_tile_shift.sdc
-     - constraints of each mode, written out resolved (ps and fF)
+Both SPEF files come from the kit's one set of extraction rules, and in the
+views written from R18's database they differ only in their header. The SDC
+files are written out resolved, in ps and fF, and keep the BUFx2 driving cell
+and the 5 fF load. The shift SDC is written on the SS parasitics.
 
-The timing models are written without the input ports' driving cell, so the
-chip's own drivers are counted once. The SDC files keep the BUFx2 driving
-cell on every input, as the tile was built with it.
+The timing model has three known faults (R18):
+
+* It has no arcs for the ports on clk_half and clk_quarter, which are every
+  cmd_* and sample_* port. The requirements (section Hand-off) ask for a
+  model of all three synchronous clocks.
+* It is written without the 5 % derates, so its setup and hold requirements
+  on result_in and ring_in are 12.7 to 51.4 ps optimistic.
+* It uses one clock-to-output table for both max and min, so the earliest
+  result_out and ring_out change comes 31.1 to 61.9 ps before the model says.
+  The latest outputs and div_sync agree within 5.0 ps.
+
+Until the model passes its check, the chip times the tile flat from
+wfm_tile.v, the SPEF of the corner and wfm_tile_func.sdc.
+
+``make own-timing-model`` reads each model as the chip would, as one
+``wfm_tile`` instance in a wrapper with the BUFx2 on every input and 5 fF on
+every output. It compares the model with flat timing of the final netlist,
+the views' SPEF and the func SDC at the same corner, for a sample of ports on
+each interface. It compares the setup and hold requirement of every input
+against its clock edge, and the latest and earliest output after the
+launching clock edge. Every figure counts from the external launch at the
+driver's input, so the port budgets drop out and both sides carry the same
+BUFx2. The tolerance is 10 ps at both corners. Three differences are not
+faults of the model:
+
+* The model is written without a driving cell, so its input arcs are scalars,
+  while flat timing carries the BUFx2's slew into the first stage (up to
+  5.5 ps on the first clk_ring stage, 3.8 ps on the clk_core root buffer and
+  3 ps on a single-load data pin at SS).
+* The wrapper's BUFx2 drives the pin capacitance as one lumped load (at most
+  2 ps, result_in_valid at 15.3 fF).
+* 5 fF lies between two table indices, where interpolation adds under 0.5 ps.
+
+An input arc can therefore be off by up to 7.5 ps and an output by up to
+6 ps, which leaves 2.5 ps of margin. The largest difference seen on an arc
+that the model describes correctly was 5.0 ps (ring_out_data[7] max at FF,
+R18). On R18's database the check fails at both corners, worst +61.9 ps
+(result_out_valid min at SS), and 64 of the sampled arcs are missing at each
+corner.
+
+What was not checked
+--------------------
+
+* The SRAM macros have typical views only. The flow uses them at every
+  corner with a 0.90 early and 1.10 late cell derate, twice the derate of the
+  standard cells (constraints/wfm_tile_common.tcl), so paths through the
+  SRAMs are estimates.
+* Only mode shift is constrained for test, so capture at the scan clock is
+  not timed.
+* The timing model check compares a sample of ports (one command bit per
+  engine, both ends of every stream channel, every 64th result bit and each
+  single-bit port), not every port.
+* The flow on main has changed since R18 in its pins, supply grid, clock
+  trees and repair, and no whole run of it has finished (R19 stopped in
+  detailed routing). These notes describe main, and their figures are R18's.
+* R18 left 29 inputs without a port buffer (signoff/pending), so their pin
+  capacitance is that of the logic behind them. The flow on main buffers every
+  input (trial R17).

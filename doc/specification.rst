@@ -453,24 +453,126 @@ stage stands at the south edge and its second at the north edge.
 Clock trees
 -----------
 
-clk_core enters at the south centre. The divider registers, the divider's
-reset synchronizer and div_sync register hang on the first root buffer, so the
-divided trees start one clock-to-output after the core tree, and the core tree
-carries a matching delay at its root. The SRAM clock pins are joined to the
-register tree after it is built. Every other load of a root register, such as
-a scan input or logic far across the core, hangs behind a buffer beside the
-register, so that no long wire slows a divided clock. Tree buffers are SLVT,
-to shorten the insertion delay. In mode shift the bypass legs are taken after
-a delay that matches the divider, and the clk_ring tree is built to the
-clk_core insertion. Clock nets route on M5 to M7 with double spacing. The
-plan asked for double width as well, but the kit's M5 to M7 width tables
-allow only 1, 5, 9 and so on times the minimum width, so double width cannot
-pass the router's rules.
+clk_core enters at the south centre and drives one root buffer. The divider
+registers, the divider's reset synchronizer and the div_sync register hang on
+it, so the divided clocks start one clock-to-output after the root, and the
+core tree carries a matching buffer at its head. Every other load of a root
+register, such as a scan input or logic far across the core, hangs behind a
+buffer beside the register, so that no long wire slows a divided clock. In
+mode shift the bypass legs are taken after a delay that matches the divider,
+and the clk_ring tree is delayed to the clk_core mean.
 
-The tree stage runs on one thread. On eight threads two builds from one
-placement gave different trees, with clk_half arrivals about 100 ps apart in
-spread (runs R16 and R18); on one thread two builds were identical, in the
-same run time.
+Below its root every clock has the same four levels, built by the flow
+rather than by the tree builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - group
+   * - leaf
+     - BUFx12 (SLVT)
+     - at most 24 sinks within 20 um
+   * - tap
+     - BUFx16f (SLVT)
+     - at most 10 leaves within 60 um
+   * - trunk
+     - BUFx16f (SLVT)
+     - at most 8 taps within 120 um
+   * - spine
+     - BUFx16f (SLVT)
+     - at most 4 trunks
+
+A group is formed by halving the longer side of its members' box until the
+count and span fit, and its buffer stands at the members' centre (moved to
+the nearest macro edge if that falls on a macro). The 48 FIFO slot clock
+gates (ICGx4) stand beside the taps under the trunks, each over its own
+leaves, so a gated register is also two cells below a trunk. Each SRAM clock
+pin has a BUFx12 of its own, fed beside the nearest core leaf.
+
+The spine and trunk wires differ in length, so the subtrees under one root
+arrive up to 200 ps apart before balancing. Going down from the spines, every
+buffer or gate whose registers are early on average against the latest of its
+level gets BUFx2 delay cells at its input, so that cells rather than wire
+make up the difference. The leaves are left as built. The roots of clk_core,
+clk_half and clk_quarter then get BUFx12 delay cells until their mean arrivals
+agree within 10 ps at SS. The tree stage runs on one thread: on eight threads
+two builds from one placement gave different trees (runs R16 and R18).
+
+The tree builder's H-tree branched in two at every buffer, with seven levels
+under the core root, and gave 94 ps of skew inside clk_core at the tree
+stage, against 36 ps with these trees (run R20).
+
+Delay budget
+~~~~~~~~~~~~
+
+Delays in ps on the latest path of each clock at the tree stage, with
+estimated parasitics (run R20, the tree of R22), clock pin included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk_core SS
+     - clk_core FF
+     - clk_half SS
+     - clk_half FF
+   * - pin and root buffer
+     - 26
+     - 16
+     - 26
+     - 16
+   * - divider clock-to-output and mux, or the core's matching buffer
+     - 22
+     - 13
+     - 100
+     - 53
+   * - root delays, or the mux's drive buffer
+     - 50
+     - 28
+     - 28
+     - 15
+   * - root wire, spine balance and spine
+     - 131
+     - 98
+     - 88
+     - 71
+   * - trunk with its balance
+     - 50
+     - 30
+     - 46
+     - 33
+   * - tap with its balance
+     - 61
+     - 39
+     - 54
+     - 33
+   * - leaf and register pin
+     - 39
+     - 28
+     - 30
+     - 21
+   * - total
+     - 378
+     - 253
+     - 373
+     - 243
+
+The root wire is the largest single term: the core root's last delay cell
+drives the four spine nets (66 fF), and the farthest spine is 150 um from
+it. clk_quarter and clk_ring have the same levels over 162 and 190 sinks and
+land within 20 ps of these totals. The requirements' insertion target for
+clk_core (350 ps at SS) is missed by about 30 ps here, and the three roots
+are held to clk_half, which is the latest because it starts a divider
+clock-to-output and a mux after the root.
+
+Clock nets route on M5 to M7. The nets above the leaves take double spacing;
+the leaves keep the default rule. The plan asked for double width as well,
+but the kit's M5 to M7 width tables allow only 1, 5, 9 and so on times the
+minimum width, so double width cannot pass the router's rules. With double
+spacing on every clock net, a whole build stopped in global-route repair on
+an edge whose usage had wrapped below zero (GRT-0228, run R20).
 
 Scan
 ----

@@ -104,6 +104,7 @@ signoff-run:
 	$(MAKE) views FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	$(MAKE) own-checks FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	$(MAKE) $(SIGNOFF_FLOW_DIR)/6_final.png FLOW_DIR=$(SIGNOFF_FLOW_DIR) || status=1; \
+	$(MAKE) readme-picture FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 .PHONY: cts route eco finish views signoff signoff-run
