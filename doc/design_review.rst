@@ -142,3 +142,213 @@ model command or flow run that covers the case.
        a reference divider that kept running; the bench asserts its own pulse
        spacing); the clock phase simulation, which fails when the second pulse
        is 901 cycles after the first
+
+Clock trees
+-----------
+
+The tree builder was replaced by clustered trees of four levels per clock,
+with clock gates beside the taps, balance by delay cells at SS and balanced
+roots (specification, section Clock trees). The change was reviewed in the
+same way as the plan, on flow/cts.tcl, flow/cts_repair.tcl, the constraints,
+scripts/clock_arrivals.tcl, the specification and a tree-stage database
+(5_1_tree.odb) of the committed flow, with estimated parasitics. On that
+database we ran scripts/clock_arrivals.tcl in modes func and shift at SS and
+FF, hold and setup reports in both modes at both corners, the slew and fanout
+of every clock net at TT and SS, a legalization of the new cells in memory,
+and the arrivals again with the resistance and capacitance of clock wire
+raised by 20 %. Nothing was routed or extracted. Figures were measured on
+that database unless they are marked as estimates. Gated and free branches
+came out level (clk_core means of 393.1 and 394.1 ps at SS, 253.6 and
+254.7 ps at FF), and no register or SRAM clock pin has more than 26 ps of slew
+at TT, so neither appears below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix proposed
+     - covered by
+   * - CT-1
+     - serious
+     - Insertion delay at SS in mode func. The own check reads 412.8 ps for
+       clk_core (the g_bank[6] SRAM clock pin, registers at most 407.6 ps)
+       against 350, and 417.6 ps for clk_quarter against 420. The three roots
+       are held to the mean of clk_half (379.9 ps), which starts about 150 ps
+       after the pin (root buffer, divider clock-to-output, inverter, mux and
+       drive buffer). As long as the roots are held together, the latest
+       clk_core sink cannot come below about 400 ps, whatever the core tree
+       does. The root wire is the largest term (88 to 131 ps on the latest
+       paths). The specification's budget (378 ps, "missed by about 30 ps")
+       cites the tree of a run R22 that has no record and lies about 30 ps
+       under this database. With 20 % more clock wire (estimate of routing)
+       clk_core reads 458.3 ps, clk_half 440.8 and clk_quarter 446.1, so all
+       three miss.
+     - Shorten what every clock passes after the divider. Give each spine its
+       own strong SLVT driver at the root in place of one BUFx12 for four
+       spines, put a repeater on root wires longer than about 100 um, and drop
+       the single-fanout spine and trunk of clk_quarter and clk_ring. That
+       takes about 40 to 60 ps of wire off the clk_half path (estimate), and
+       the core follows through the root balance. Correct the budget from a
+       recorded run.
+     - own check insertion-delay at SS in mode func (``make own-checks``);
+       fails on this database
+   * - CT-2
+     - serious
+     - Slew on the long root nets at SS. The last delay cell of the core root
+       (BUFx12, LVT) drives all four spine inputs over 265 um (half
+       perimeter) and gives 269 ps at the farthest spine. The clk_ring port
+       net runs about 210 um without a buffer from the west pin to the ring
+       mux, which the tree stage moves beside the clk_core root, and gives
+       305 ps at the mux. The kit allows 320 ps. With 20 % more clock wire
+       they read 370 and 394 ps (estimate). The drive nets of clk_half,
+       clk_quarter and clk_ring (181 to 221 um) read 158 to 181 ps. R18 had
+       62 pins over 320 ps at SS.
+     - Drive each spine wire from its own cell at the root, as in CT-1, and
+       repeat the root and drive wires about every 100 um. Buffer the clk_ring
+       net at its pin and along its way to the ring mux.
+     - sign-off slew, capacitance and fanout at SS on the routed database
+   * - CT-3
+     - serious
+     - Hold from a FIFO slot register (clk_core, behind its gate) to the
+       stream word register (clk_half) at FF in mode func. The data path is
+       64 ps (31.5 ps clock to output and three gates). The two clock paths
+       share only the root buffer, so the 5 % derates cost about 25 ps, and
+       the worst path has -0.8 ps of slack at a spread close to the 22.6 ps
+       that the own crossing check reads. 708 clk_core to clk_half endpoints lie
+       within 20 ps of a hold miss and 1,019 within 30 ps. With 20 % more
+       clock wire 116 fail (worst -12.5 ps). The crossing target allows
+       80 ps, and at that spread about 1,100 endpoints would miss by up to
+       about 55 ps, some 2,000 hold buffers of 30 ps in the FIFO area
+       (estimate). R18 failed hold at FF by 62.3 ps on 423 endpoints, mostly
+       on this path.
+     - Build the clk_half leaves of each FIFO to a target about 30 ps ahead of
+       the slot leaves of the same FIFO, which setup allows (275 ps of slack
+       at SS on this path), or balance this crossing sink by sink in the
+       direction that protects hold. Budget the remaining hold buffers in the
+       FIFO area at placement.
+     - sign-off hold at FF in modes func and shift. The own crossing check
+       judges only the size of the spread, not its direction, so it cannot
+       show this.
+   * - CT-4
+     - moderate
+     - Mode shift at SS. The test-leg loop compares the divider output, taken
+       at the mux output, with the test leg, taken at the mux input, and
+       allows 15 ps for the mux, whose B1 to Y arc is 22 ps. The clk_half and
+       clk_quarter sinks therefore arrive 12.0 and 13.6 ps later in shift than
+       in func. The ring loop replaces the A1 to Y arc by the B1 to Y arc
+       without a correction, but A1 sees the 305 ps slew of CT-2, and its arc
+       is 43 ps against 22. The ring tree lands about 25 ps before the
+       clk_core mean in shift. scan_clk skew is 68.4 ps at SS (the worst
+       clock in func has 36.3), from a ring register at 362.9 ps to a
+       clk_quarter register at 431.3 ps, which leaves 11.6 ps for routing. At
+       FF the late test leg raises the clk_core to clk_half spread to 31.8 ps
+       (22.6 in func), and 224 stream word pins fail hold in shift against 5
+       in func.
+     - Balance both legs in a session that reads the shift constraints, and
+       compare the scan_clk mean of each domain with the clk_core mean,
+       instead of adding fixed offsets to func arrivals.
+     - own check clock-skew in mode shift at SS and FF; sign-off hold in mode
+       shift at FF
+   * - CT-5
+     - moderate
+     - Scan shift hold at FF. The chains are stitched at placement, and the
+       trees group the sinks afterwards without regard to them. Of 13,058
+       chain links only 4,148 share a leaf, and 3,782 share nothing below a
+       spine, where the derates act on most of the tree. In mode shift at FF,
+       1,315 SI pins fail hold at the tree stage (8.1 ns in all), 1,179 of
+       them on links that part above the trunk. R18 failed shift hold at FF
+       by 74.9 ps on 894 endpoints.
+     - Reorder each chain after the trees, leaf by leaf and then tap by tap
+       inside its domain, and write the chain report again from the reordered
+       netlist, so that the scan shift simulation and the placed-design check
+       read the new order.
+     - sign-off hold in mode shift at FF; scan shift simulation on the
+       reordered chains
+   * - CT-6
+     - moderate
+     - SRAM hold at FF. Each SRAM clock buffer hangs on the tap net beside the
+       nearest leaf, so the SRAM clock pins are the latest clk_core sinks
+       (g_bank[6] at 412.8 ps at SS). Against the registers that launch into
+       each macro the SRAM clock is late, by 17.6 ps on average for g_bank[7]
+       at FF and by up to 32.7 ps for g_bank[6] at SS. At FF 266 SRAM input
+       pins fail hold at the tree stage, the worst by 24.4 ps (g_bank[1]
+       wd_in[62]), on top of the 50 ps library hold that the plan already
+       names as its largest hold risk.
+     - Clock each macro early on purpose, about 25 ps before the mean of its
+       launch registers, by feeding its buffer from the tap's input net or by
+       an early target in the tap balance. Setup allows it, with 210 ps of
+       slack into the SRAM pins and 508 ps out of them at SS.
+     - sign-off hold at FF in mode func; nothing places the SRAM clock
+       against its channel (open)
+   * - CT-7
+     - moderate
+     - The balance is judged once, at SS, on estimated wire. Delay cells stand
+       in for wire, so the spine means lie 5.6 ps apart at SS and 11.9 ps at
+       FF, in reverse order (the spine with most delay cells is the latest at
+       SS and the earliest at FF), and the trunk means spread 13.9 ps at SS
+       and 16.8 ps at FF. clk_core skew is 36.3 ps at SS and 38.1 ps at FF.
+       With 20 % more clock wire it reads 51.0 and 53.1 ps (estimate), and no
+       stage rebalances the trees after routing. R16 saw hold move by up to
+       50 ps at FF between the tree's estimate and the routed clock nets.
+     - Repeat the level-by-level balance on the global-route parasitics in
+       the route stage, adding cells only, and judge each step at SS and at
+       FF.
+     - own clock checks (skew, crossing spread, insertion) on the routed
+       database with sign-off's parasitics
+   * - CT-8
+     - moderate
+     - The three scan flops of the root branch (div_sync_sampled and the two
+       divider registers) are stitched into clk_core chains. Two take SI from
+       desc_data[52] and access_rdata[33], and their outputs feed, through
+       the isolation buffers, the SI of u_result_pipe.south_data[144],
+       desc_data[57] and access_rdata[54]. They are clocked at 26 ps and these
+       neighbours at about 400 ps, so in mode shift hold fails by 282.2 ps at
+       SS and 185.3 ps at FF. The specification says that no timed path runs
+       from the main tree into the divider, and scripts/clock_arrivals.tcl
+       leaves these registers out because their outputs are clocks, which
+       they are not in shift. The shift skew figure so leaves out three real
+       shift pairs about 370 ps apart.
+     - Keep the five root-branch registers out of the chains, as the
+       synchronizer first stages are. The exclusion in the skew script then
+       holds in both modes.
+     - sign-off hold in mode shift at SS and FF; the own skew check cannot
+       show it (open)
+   * - CT-9
+     - minor
+     - The new cells are placed without legalization and balanced where they
+       stand. 16 tree cells overlap a macro, and taps 26, 27 and 31 of
+       clk_core cover two abutting banks, because a centre moved out of one
+       bank lands in the halo of its neighbour, and the cell's origin rather
+       than its outline is moved to the edge. The clk_quarter spine and trunk
+       stand at x = -1.0 um, outside the die beside the west-edge descriptor
+       table. check_placement fails on the tree database (64 overlaps, 1,132
+       cells off the site grid), and detailed placement then moves tree cells
+       by up to 19.3 um after their delay cells were chosen. Here the effect
+       was small (clk_quarter skew 20.9 to 22.5 ps).
+     - Move a centre off every macro box in a loop, with the cell's outline,
+       and clip it to the core. Legalize the new cells before the parasitics
+       are estimated and the balance is judged.
+     - check_placement after repair (legality only); nothing compares the
+       balance before and after legalization (open)
+   * - CT-10
+     - minor
+     - The 48 slot clock nets behind the ICGx4 gates lie above the leaves (up
+       to 9 leaves over 80 um, 115.7 ps of slew at the leaf inputs at SS, the
+       most of any net below the roots), but flow/cts_repair.tcl skips nets
+       driven by a clock gate when it sets double spacing, against the
+       specification.
+     - Give these nets the rule, or state the exception and its reason in the
+       specification.
+     - open
+   * - CT-11
+     - minor
+     - The root cells are placed in the order that ``lsort -unique`` gives
+       their object handles, whose text is the memory address with its low
+       byte first. The order does not follow the names, so two builds can
+       place the divider registers, muxes and inverters differently if memory
+       is laid out differently. Two sessions gave the same order here.
+     - Sort the root cells by name.
+     - open

@@ -562,10 +562,12 @@ estimated parasitics (run R20, the tree of R22), clock pin included.
 The root wire is the largest single term: the core root's last delay cell
 drives the four spine nets (66 fF), and the farthest spine is 150 um from
 it. clk_quarter and clk_ring have the same levels over 162 and 190 sinks and
-land within 20 ps of these totals. The requirements' insertion target for
-clk_core (350 ps at SS) is missed by about 30 ps here, and the three roots
-are held to clk_half, which is the latest because it starts a divider
-clock-to-output and a mux after the root.
+land within 20 ps of these totals. The latest clk_core sink is an SRAM clock
+pin at 412.8 ps (registers 407.6 ps), against the requirements' 350 ps at SS,
+because the three roots are held to the mean of clk_half, which starts a
+divider clock-to-output and a mux (about 150 ps) after the pin. Meeting the
+target needs a faster clk_half root and a stronger spine feed, not more
+balance (design review, findings CT-1 and CT-2).
 
 Clock nets route on M5 to M7. The nets above the leaves take double spacing;
 the leaves keep the default rule. The plan asked for double width as well,

@@ -202,6 +202,26 @@ run follows the table.
      - 25,479 router markers after the first iteration
      - 58,042 (17,055 buffers)
      - 9,874.0
+   * - R20 make signoff, stopped in global-route repair; tree-stage trials
+     - c1a1b58; trials on the working tree of e0047d7
+     - global route (stopped by GRT-0228); tree stage
+     -
+     -
+     -
+     -
+     -
+     - clustered trees: 46,950 at the tree stage (6,331 buffers)
+     - 8,558.5 at the tree stage
+   * - R21 testbench and mutants
+     - 257c05a
+     - bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - mutants 27 of 30
+     -
 
 Each record is the file of its run's number in this folder. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and
