@@ -30,6 +30,7 @@ lassign [dict get $passes $pass] corner input output
 read_kit $corner
 read_db $flow_dir/$input
 set block [ord::get_db_block]
+set db [ord::get_db]
 source $rc_script
 set_dont_use $dont_use_cells
 
@@ -40,6 +41,19 @@ write_spef $flow_dir/6_eco_$pass.spef
 read_spef -corner $corner $flow_dir/6_eco_$pass.spef
 read_constraints func
 stage_report 6_eco_${pass}_before
+
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
 
 # SWAPS
 # The slow pass chooses Vt swaps with the timer and writes them to
@@ -57,16 +71,29 @@ if {$pass eq "setup"} {
     }
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -sequence vt_swap
+    # The swap sequence also trades a cell for an equivalent of another
+    # family (a hold buffer HB4xp67 for a BUFx4), whose pins differ, so
+    # that change would need new wires. Such swaps are undone here.
+    set undone 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $before $name]} {
         error "eco: $name is new; the ECO must change no wire"
       }
-      set master [[$inst getMaster] getName]
-      if {$master ne [dict get $before $name]} {
-        puts $swaps [list $name [dict get $before $name] $master]
+      set master [$inst getMaster]
+      if {[$master getName] eq [dict get $before $name]} {
+        continue
       }
+      set old [$db findMaster [dict get $before $name]]
+      if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] ||
+          [pin_shapes $old] ne [pin_shapes $master]} {
+        $inst swapMaster $old
+        incr undone
+        continue
+      }
+      puts $swaps [list $name [$old getName] [$master getName]]
     }
+    puts "eco setup: $undone swaps to another footprint undone"
     stage_report 6_eco_${pass}_after
   }
   close $swaps

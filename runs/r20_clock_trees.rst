@@ -87,6 +87,13 @@ mux after the root. Building clk_half without the spine level gave the same
 mean (381.7 against 379.9 ps), because its root then drives five long trunk
 nets.
 
+A later trial on the same placement, after the design review, fed every
+four-level tree from one BUFx24 at the centre of its top level, fed each
+SRAM clock buffer from the trunk net instead of the tap net, and legalized
+the tree cells before balancing. The SRAM clocks then came about 100 ps
+early at SS (clk_core skew 100.6 ps, scan_clk 120.7 ps in shift) and the
+insertion did not fall (410.5 ps for clk_core), so none of it was kept.
+
 Not run
 -------
 
