@@ -24,6 +24,20 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# NAMES
+# A net that bears the name of an instance (the SRAM clock buffers and their
+# nets share one name) stops every Verilog reader of the netlist, so such a
+# net is renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from their instances"
+
 # VIEWS
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
