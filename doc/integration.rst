@@ -4,10 +4,10 @@ Integration notes
 The chip carries four ``wfm_tile`` instances. Each is a hard block of
 220.428 x 169.560 um, built flat in the ASAP7 kit, with signals on M7 and below
 and its supply pins on M8 and M9. Ports, protocols and reset behaviour are
-defined in the interface specification. Figures below come from run R18
-(commit 24e5ed6), the last whole ``make signoff``, unless another run is
-named. R18 ended with ``SIGNOFF OPEN``, so the tile is not signed off, and
-signoff/pending lists each miss with its figure.
+defined in the interface specification. Figures below come from run R22
+(commit 3d22c0c, release 1.0), the last whole ``make signoff``, unless
+another run is named. R22 ended with ``SIGNOFF FAIL``, so the tile is not
+signed off, and signoff/pending lists each miss with its figure.
 
 Tiles on the chip
 -----------------
@@ -64,10 +64,10 @@ south   x 109.2 to 111.2  M5      2     1.0    clk_core (x 109.69 in R18), div_s
 ======  ================  ======  ====  =====  ==========================================
 
 Pins snap to the nearest track. Because M5 and M7 tracks differ, neighbouring
-result pins stand 0.14 and 0.244 um apart in turn (R18). The flow on main
-moves an M6 pin that falls in the row of an M6 supply strap pair (1.04 um in
-every 10.8 um) to the nearer side of that row, by at most 0.52 um. R18
-predates that change, and its M6 pins lie on the even spread.
+result pins stand 0.14 and 0.244 um apart in turn (R18). An M6 pin that
+falls in the row of an M6 supply strap pair (1.04 um in every 10.8 um) is
+moved to the nearer side of that row, by at most 0.52 um (from R22 on; R18's
+M6 pins lie on the even spread).
 
 Clocks
 ------
@@ -85,15 +85,16 @@ own check of the last whole run, which reports the latest clock sink,
 measured from the tile's clock pin on the routed database:
 
 ===========  ======  =========  =========
-clock        target  R18 at SS  R18 at FF
+clock        target  R22 at SS  R22 at FF
 ===========  ======  =========  =========
-clk_core     350 ps  425.6 ps   291.4 ps
-clk_half     420 ps  519.2 ps   368.8 ps
-clk_quarter  420 ps  370.9 ps   228.8 ps
+clk_core     350 ps  388.8 ps   256.3 ps
+clk_half     420 ps  384.7 ps   247.2 ps
+clk_quarter  420 ps  375.5 ps   232.5 ps
 ===========  ======  =========  =========
 
-The tree stage on main builds other trees than R18's, so the next whole run
-replaces these figures.
+The mean arrivals that the port budgets count from are 363 ps (clk_core),
+372 ps (clk_half), 360 ps (clk_quarter) and 315 ps (clk_ring) at SS, and
+229, 239, 225 and 206 ps at FF (R22, sign-off's clocks check).
 
 * div_sync is sampled on clk_core with 0.5 ns of input delay. It is pulsed in
   every tile at once while rst_core_n is low, and it is ignored outside core
@@ -145,7 +146,7 @@ enables are held at 0, and the scan ports keep a 0.5 ns budget against their
 chain's clock.
 
 ========  ===========  =====================
-chains    clock        flops per chain (R18)
+chains    clock        flops per chain (R22)
 ========  ===========  =====================
 0 to 10   clk_core     997 or 998
 11 to 13  clk_half     581, 581, 582
@@ -153,7 +154,7 @@ chains    clock        flops per chain (R18)
 15        clk_ring     184
 ========  ===========  =====================
 
-R18 stitched 13,058 flops (build/flow/reports/4_scan_chains.rpt), and the
+R22 stitched 13,058 flops (build/flow/reports/4_scan_chains.rpt), and the
 scan-shift own check passed on all 16 chains over 1,254 shift cycles.
 
 Supply and IR drop
@@ -172,15 +173,15 @@ M9     vertical    1.6         1.0 (0.4 in R18)    21.6        21.6
 
 The requirements (section Targets) give the tile 2.5 % static drop per rail
 as its share of the chip's budget, and the chip's own drop to these pins adds
-to it. R18 measured 3.09 % on VDD, over that share. The grid on main gave
-1.46 % on VDD and 1.56 % on VSS on R16's database (trial R17), which a whole
-run has still to confirm. The tile draws 85.8 mW at the typical corner (R18).
+to it. R22 measured 1.25 % on VDD and 1.82 % on VSS (R18, on the older
+grid, 3.09 % on VDD). The tile draws 80.6 mW at the typical corner over the
+workload, 62.2 mW of it in the SRAMs (R22).
 
 Keep-outs
 ---------
 
 The abstract LEF is written with ``write_abstract_lef -bloat_occupied_layers``.
-R18's abstract blocks the whole outline on M1 to M9 and on the six Vt
+The abstract blocks the whole outline on M1 to M9 and on the six Vt
 implant layers. The chip places no cell and routes no wire over the tile, and
 its power grid joins the M8 and M9 pins rather than passing over them.
 
@@ -210,7 +211,7 @@ views written from R18's database they differ only in their header. The SDC
 files are written out resolved, in ps and fF, and keep the BUFx2 driving cell
 and the 5 fF load. The shift SDC is written on the SS parasitics.
 
-The timing model has three known faults (R18):
+The timing model has three known faults (R18 and R22):
 
 * It has no arcs for the ports on clk_half and clk_quarter, which are every
   cmd_* and sample_* port. The requirements (section Hand-off) ask for a
@@ -246,9 +247,9 @@ faults of the model:
 An input arc can therefore be off by up to 7.5 ps and an output by up to
 6 ps, which leaves 2.5 ps of margin. The largest difference seen on an arc
 that the model describes correctly was 5.0 ps (ring_out_data[7] max at FF,
-R18). On R18's database the check fails at both corners, worst +61.9 ps
-(result_out_valid min at SS), and 64 of the sampled arcs are missing at each
-corner.
+R18). On R22's database the check fails at both corners, worst +85.8 ps
+at SS (result_out_data[255] min) and +43.3 ps at FF, and 64 of the sampled
+arcs are missing at each corner.
 
 What was not checked
 --------------------
@@ -262,9 +263,6 @@ What was not checked
 * The timing model check compares a sample of ports (one command bit per
   engine, both ends of every stream channel, every 64th result bit and each
   single-bit port), not every port.
-* The flow on main has changed since R18 in its pins, supply grid, clock
-  trees and repair, and no whole run of it has finished (R19 stopped in
-  detailed routing). These notes describe main, and their figures are R18's.
-* R18 left 29 inputs without a port buffer (signoff/pending), so their pin
-  capacitance is that of the logic behind them. The flow on main buffers every
-  input (trial R17).
+* R22 left 9 scan_out ports without an output buffer (signoff/pending).
+* R22 left one short between VDD and a signal on M3, which fails lvs, and
+  five other router markers (signoff/pending).

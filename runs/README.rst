@@ -222,6 +222,16 @@ run follows the table.
      -
      - mutants 27 of 30
      -
+   * - R22 make signoff, resumed twice (release 1.0)
+     - 0aa27b4, then a41f5d6 and 3d22c0c from the ECO stage
+     - sign-off, SIGNOFF FAIL (lvs short; ir and clocks on stale rows)
+     - -55.2 (signoff, 1 endpoint)
+     - -55.2
+     - +1.6 FF, +0.4 FF in shift
+     - 0
+     - DRC passes, LVS fails on one short; 6 router markers
+     - 55,218 (14,599 buffers)
+     - 9,420.6
 
 Each record is the file of its run's number in this folder. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and

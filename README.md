@@ -9,115 +9,95 @@ FIFOs, as 64-bit two-sample streams on clk_half. Commands arrive on
 clk_quarter, a register ring on clk_ring loads the memories, and the readout
 result bus passes through in two clk_core stages.
 
-![routed layout](doc/images/wfm_tile_routed.png)
+![layout: macro band, cells and clock trees](doc/images/wfm_tile_readme.png)
 
-Routed layout at D = 6 (run R18, commit 24e5ed6), M3 to M7: descriptor tables
-at the west end of the macro band, four facing bank pairs, logic above and
-below.
+The tile after routing (run R22): the ten SRAM macros in the band across the
+middle, the placed cells shaded by density, and each clock's tree drawn from
+driver to the buffers it feeds (not the routed wires). The full routed view
+is doc/images/wfm_tile_routed.png.
 
 ## Status
 
-The RTL is frozen (specification, section RTL freeze). One uninterrupted
-`make signoff` from a clean clone of commit 24e5ed6 (run R18, 150 minutes on
-eight threads) rebuilt everything to GDS and reached its verdict:
-**`SIGNOFF OPEN`, the design is not signed off.** 23 checks pass; routing, ir,
-slack, clocks and electrical fail, each listed with its figure in
-signoff/pending, and three of the project's own clock checks fail. Only a
-`SIGNOFF PASS` from a whole `make signoff` counts. The design is one level,
-so sign-off's timing is the flat timing.
+**The design is not signed off.** The figures below come from run R22: one
+`make signoff THREADS=8` of commit 0aa27b4 in a clean clone, resumed after
+two fixes (a41f5d6, 3d22c0c) that reran only the ECO stage and the stages
+after it, so its database is the one that a clean build of 3d22c0c gives.
+Its verdict was `SIGNOFF FAIL`: 22 checks pass, lvs fails on one short, slack,
+electrical and routing stay open, and ir and clocks failed only on stale
+pending rows, since both pass. Release 1.0 is that run; the release run of
+the sign-off command is recorded in runs/. Only a `SIGNOFF PASS` from a whole
+`make signoff` counts.
 
-The flow on main has changed since R18. Each change was tried on the stage it
-changes, on the databases of the previous build (run R17). The whole run of
-the new flow (R19, commit a21c069) met setup at SS and hold at SS and FF, in
-both modes, on the global routes, and was stopped in the second iteration of
-detailed routing (25,479 markers after the first, 23,271 in R16), so none of
-the R17 gains is confirmed by sign-off yet.
-
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 | --- | --- | --- | --- |
-| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R18, 24e5ed6 |
-| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R18, 24e5ed6 |
-| refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model, 02a71da |
-| bench, coverage, mutants | all pass, 90 % | pass (bench 16 of 16 items, coverage 3 of 3, mutants 2 of 2) | R18, 24e5ed6 |
-| cells after routing, taps and fill aside | about 50,000 planned | 56,905 | R18, 24e5ed6 |
-| die | 1.3:1, width at least 200 um | 220.4 x 169.6 um, 37,376 um2 | R18, 24e5ed6 |
-| setup WNS, SS, signoff | 0 | -6.9 ps, 3 endpoints (result_in_data) | R18, 24e5ed6 |
-| hold WNS, func, signoff | 0 | -62.3 ps FF (423 endpoints), -26.6 TT, -1.9 SS | R18, 24e5ed6 |
-| removal and hold, mode shift | 0 | removal -105.3 ps (reset synchronizers), hold -74.9 ps FF | R18, 24e5ed6 |
-| skew inside each clock | 80 ps | 218.6 ps (scan_clk, shift SS), own check | R18, 24e5ed6 |
-| launch and capture spread | 80 ps | 206.8 ps (clk_core to clk_half, shift SS), own check | R18, 24e5ed6 |
-| insertion delay, SS | 350 / 420 ps | 425.6 ps clk_core, 519.2 ps clk_half, own check | R18, 24e5ed6 |
-| SLVT share | at most 25 % | 4.7 % | R18, 24e5ed6 |
-| clock-pin slew, TT | 60 ps | 72.5 ps on 28 of 13,076 pins | R18, 24e5ed6 |
-| port skew, clk_half | 100 ps | 121.8 ps, 49 of 526 port registers | R18, 24e5ed6 |
-| slew limit, SS | 320 ps | 62 pins over, worst 498.9 ps | R18, 24e5ed6 |
-| static IR drop | 2.5 % per rail | 3.09 % on VDD, 1.5 % trial on R16's database | R18, 24e5ed6; R17 |
-| detailed route markers | 0 | 14 after five iterations | R18, 24e5ed6 |
-| DRC, LVS | clean | pass (signoff's deck windows; metal traced to pins) | R18, 24e5ed6 |
-| crossings, equivalence, gate simulation | pass | pass | R18, 24e5ed6 |
-| scan shift, four-state simulation | pass | pass, 16 chains, 13,058 flops | R18, 24e5ed6 |
-| power, typical | reported | 85.8 mW | R18, 24e5ed6 |
+| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R22 |
+| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R22 |
+| refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model |
+| bench, coverage, mutants | all pass | pass; mutants 27 of 30 (90 %), 98.0 % of branches | R22; R21 |
+| cells after routing, taps and fill aside | about 50,000 planned | 55,218 (14,599 buffers, 7,823 of them for hold) | R22 |
+| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R22 |
+| setup WNS, signoff | 0 | -55.2 ps at SS on 1 endpoint (divider loop); +159.6 TT, +215.0 FF | R22 |
+| hold WNS, signoff, both modes | 0 | +1.6 ps FF, +7.9 TT, +9.4 SS; shift +0.4 FF | R22 |
+| skew inside each clock | 80 ps | 59.1 ps (scan_clk, shift SS), own check | R22 |
+| launch and capture spread | 80 ps | 42.0 ps (clk_core to clk_half, func SS), own check | R22 |
+| insertion delay, SS | 350 / 420 ps | 388.8 clk_core, 384.7 clk_half, 375.5 clk_quarter, own check | R22 |
+| clock-pin slew, TT | 60 ps | 27.7 ps | R22 |
+| port skew | 50 to 500 ps by clock | at most 30.8 ps | R22 |
+| slew limit, SS | 320 ps | 50 pins over, worst 398.8 ps | R22 |
+| static IR drop | 2.5 % per rail | 1.25 % VDD, 1.82 % VSS | R22 |
+| detailed route markers | 0 | 6 after five iterations, one of them a short | R22 |
+| DRC; LVS | clean | DRC passes (signoff's deck windows); LVS fails on the short | R22 |
+| crossings, equivalence, gate simulation | pass | pass | R22 |
+| scan shift, four-state, clock phase on the final netlist | pass | pass, 16 chains, 13,058 flops | R22 |
+| SLVT share | at most 25 % | 1.9 % | R22 |
+| timing model against flat timing | 10 ps | +85.8 ps SS, +43.3 FF, 64 arcs missing | R22 |
+| power, TT workload | reported | 80.6 mW (62.2 mW in the SRAMs) | R22 |
 
 runs/ holds the table of all runs and a record of each that decided
-something; runs/signoff.csv holds the figures that R18 recorded. Paths
+something; runs/signoff.csv holds the figures that R22 recorded. Paths
 through the SRAMs are estimates, since their timing views are typical only.
 
 ### Closed
 
-- Specification, interface specification, integration notes and the design
-  review table (doc/).
-- Reference model of the fetch loop, full RTL at D = 6 (frozen), the
-  testbench, coverage and mutants; sign-off's design, bench, coverage,
+- Specification, interface specification, integration notes, the design
+  review of the plan and of the clock trees (doc/), and a release note.
+- Reference model, full RTL at D = 6 (frozen), the testbench with a
+  test-mode phase, coverage and mutants; sign-off's design, bench, coverage,
   mutants, equiv, rtl, gatesim, crossings and structure pass.
 - Constraints for modes func and shift (sdc, constrained, exceptions pass).
-- The flow to GDS and the hand-off views (`make views`): synthesis,
-  floorplan, power grid, placement with sixteen scan chains and input port
-  buffers, clock trees with the divider at the root, repair one corner and
-  mode a session after the trees and on the global routes, bounded detailed
-  routing, an ECO stage by Vt swaps that changes no wire, fill, GDS, abstract
-  LEF, SPEF, Liberty models at SS and FF and resolved SDC. DRC and LVS pass.
-- `make signoff` from a clean checkout to a verdict in one run (R18).
+  In shift the tester holds both resets released.
+- The flow to GDS and the hand-off views (`make views`), with clock trees
+  built by clustering and balanced level by level (specification, section
+  Clock trees). Hold closes at every corner in both modes; clock slew, port
+  skew and IR drop pass; own skew and crossing spread pass.
+- `make signoff` from a clean checkout to a verdict (R22, with the two
+  resumptions above).
 - The project's own checks, each seen to fail on its bad input
-  (`make own-checks-negative`); on the routed layout SLVT share, four-state
-  and scan shift pass.
+  (`make own-checks-negative`).
 
 ### Open
 
-- Hold after routing at FF and in mode shift, and removal at the reset
-  synchronizers in shift (R18). The flow now repairs both on the global
-  routes, one corner and mode a session (FF -47.4 to +2.5 ps on R16's routes,
-  R17); a whole run has to confirm it.
-- Port budgets were timed against a stale reference register in every flow
-  session (R17): the flow saw +23.4 ps where sign-off saw -15.1 ps. Fixed on
-  main, unconfirmed by a whole run.
-- Clock trees: skew, crossing spread and insertion fail the own checks, by
-  far more in R18 than in R16, because the tree stage on eight threads built
-  a different clk_half tree from the same placement. The stage now runs on
-  one thread. Clock-pin slew 72.5 ps at TT (SRAM clock pins now buffered,
-  R17).
-- Slew on the test_mode nets (62 pins) and 29 inputs without a port buffer;
-  both repaired in the flow on main (R17), unconfirmed.
-- IR drop 3.09 % on VDD; the grid on main gives 1.46 % on R16's database.
-- 14 routing markers, most between VSS and M6 pins at the west edge; pins on
-  main stay off the strap rows. One M4 marker where the descriptor tables
-  abut is not addressed.
-- Global route of R19's placement needed 41 minutes and five rounds of extra
-  iterations, against 3 to 10 minutes in R16 and R18. Both placements leave
-  the same overflow on M6 near the macro band's edges after three
-  iterations, so the cause lies in the router's convergence, not yet
-  understood.
-- Weaknesses seen in the R17 trials and not yet handled: M5 and M7 pins on
-  the south and north edges (16 and 8) lie in supply strap columns, as the
-  west M6 pins did, without markers so far; the worst VSS drop sits in a
-  channel with one M5 strap a net; the new M8 and M9 pitches move the supply
-  pins of the abstract LEF.
+- lvs and routing: one M3 short between VDD and a signal and five other
+  markers (M3 against the supply rails, one M4 spacing where the descriptor
+  tables abut). The ECO stage changes no wire, so nothing repairs them yet.
+- Setup at SS on the quarter divider's own loop (-55.2 ps): hold buffers put
+  there for a scan path from the same register. The root-branch registers
+  must leave the scan chains (design review CT-8).
+- Slew at SS on 50 pins behind bank read-data registers, and 9 scan_out ports
+  without an output buffer.
+- Insertion delay of clk_core (388.8 ps against 350), held up by clk_half's
+  root (design review CT-1 and CT-2).
+- The Liberty model: no arcs on clk_half and clk_quarter ports, no derates,
+  one table for max and min. The chip must time those interfaces flat.
+- 7,823 hold buffers, most of them on scan paths at FF, because the chains
+  are stitched before the trees exist (design review CT-5).
+- Design review findings CT-4, CT-6, CT-7, CT-9, CT-10 and CT-11.
 - Three mutants survive (synchronizer clock edge, urgent bit on load, bank 0
   ring_reading); the run record R21 says why.
-- Double-width clock nets cannot pass the kit's M5 to M7 width tables, so
-  clock nets keep double spacing only.
-- The limits file gives a planned size of 100,000 cells, twice the
-  specification's estimate of about 50,000; the project's own row for it is in
-  signoff/pending.
+- div_sync still has its sampling register on the clock root, with a
+  timing offset in the sign-off configuration.
+- The abstract blocks every layer over the whole tile, so the chip cannot
+  route over it (integration notes, section Keep-outs).
 
 signoff/pending lists each miss with its figure.
 
@@ -133,11 +113,12 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages into `build/flow` (`FLOW_DIR`, `THREADS`) |
 | `make flow-check`, `floorplan-check`, `early` | checks of the placed database |
 | `make cts`, `route`, `eco`, `finish`, `views` | clock trees, routing, ECO stage, final netlist and GDS, hand-off views in build/flow/views |
-| `make signoff` | rebuild from a clean `build/flow` to GDS, then `signoff run signoff/wfm_tile.toml --record`, the own checks and the hand-off views |
+| `make signoff` | rebuild from a clean `build/flow` to GDS, then `signoff run signoff/wfm_tile.toml --record`, the hand-off views, the own checks and the pictures |
 | `make signoff-run` | the same without the clean start, keeping stages whose inputs are unchanged |
 | `make own-checks`, `own-checks-negative` | the project's own checks, and each on its bad input |
 | `python3 model/wfm_model.py check` | reference model: margins, mixed case, sweep |
-| `bash tests/clock_phase/run.sh` | divided clocks in phase after div_sync |
+| `bash tests/clock_phase/run.sh rtl` or `NETLIST` | divided clocks in phase after div_sync, on the RTL or a netlist |
+| `make readme-picture` | the small picture above, from `build/flow/6_final.odb` |
 
 `build/` holds every output and is never committed.
 
@@ -156,7 +137,9 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | table of runs and run records |
 
-`doc/images/wfm_tile_routed.png` is the picture that `make signoff` writes
-(`build/flow/6_final.png`, flow/picture.py) from the GDS of the named run, here drawn again from R18's GDS with the current colours;
-`doc/images/wfm_tile_place.png` is written by `make picture-place` from a
-placed database (run R08).
+`doc/images/wfm_tile_routed.png` is the routed view that `make signoff`
+writes from the GDS (`build/flow/6_final.png`, flow/picture.py), and
+`doc/images/wfm_tile_readme.png` the small picture
+(`build/flow/6_final_readme.png`, flow/picture_readme.tcl and .py), both from
+run R22. `doc/images/wfm_tile_place.png` is written by `make picture-place`
+from a placed database (run R08).
