@@ -7,7 +7,9 @@ a41f5d6 (ECO swaps) and 3d22c0c (net names), which reran only the ECO stage
 and the stages after it. The stages before the ECO have the same inputs in
 both commits, so the database is the one that a clean build of 3d22c0c
 gives. **It is not signed off**: the sign-off command gave ``SIGNOFF FAIL``,
-and its release run is recorded in runs/README.rst.
+and ``signoff run signoff/wfm_tile.toml --release`` on the same build gave
+``SIGNOFF FAIL`` (failed: routing, ir, lvs, slack, clocks, electrical; ir
+and clocks only on the stale pending rows of 3d22c0c).
 
 Hand-off views
 --------------

@@ -232,6 +232,24 @@ run follows the table.
      - DRC passes, LVS fails on one short; 6 router markers
      - 55,218 (14,599 buffers)
      - 9,420.6
+   * - R22 release run
+     - 3d22c0c, R22's build
+     - ``signoff run signoff/wfm_tile.toml --release``: SIGNOFF FAIL
+     - -55.2
+     -
+     - +0.4 FF in shift
+     - 0
+     - 6 router markers, lvs short
+     -
+     -
+
+The release run of R22 read the pending list of 3d22c0c, so ir and clocks
+failed there on their stale rows as in R22 itself; with --release every
+open item fails too::
+
+    SIGNOFF FAIL wfm_tile (not signed off): 23 passed; failed: routing, ir,
+    lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults
 
 Each record is the file of its run's number in this folder. R08 repeated R05's placement
 exactly from a clean build, with 12 of 12 bench runs passing, 100 % line and

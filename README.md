@@ -24,9 +24,10 @@ two fixes (a41f5d6, 3d22c0c) that reran only the ECO stage and the stages
 after it, so its database is the one that a clean build of 3d22c0c gives.
 Its verdict was `SIGNOFF FAIL`: 22 checks pass, lvs fails on one short, slack,
 electrical and routing stay open, and ir and clocks failed only on stale
-pending rows, since both pass. Release 1.0 is that run; the release run of
-the sign-off command is recorded in runs/. Only a `SIGNOFF PASS` from a whole
-`make signoff` counts.
+pending rows, since both pass. Release 1.0 is that run (doc/release.rst).
+`signoff run signoff/wfm_tile.toml --release` on its build gave
+`SIGNOFF FAIL` (routing, ir, lvs, slack, clocks, electrical; runs/). Only a
+`SIGNOFF PASS` from a whole `make signoff` counts.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
