@@ -40,7 +40,7 @@ pending rows, since both pass. Release 1.0 is that run (doc/release.rst).
 | setup WNS, signoff | 0 | -55.2 ps at SS on 1 endpoint (divider loop); +159.6 TT, +215.0 FF | R22 |
 | hold WNS, signoff, both modes | 0 | +1.6 ps FF, +7.9 TT, +9.4 SS; shift +0.4 FF | R22 |
 | skew inside each clock | 80 ps | 59.1 ps (scan_clk, shift SS), own check | R22 |
-| launch and capture spread | 80 ps | 42.0 ps (clk_core to clk_half, func SS), own check | R22 |
+| launch and capture spread, worst pair | 80 ps | clk_core to clk_half: 42.0 ps func SS, 35.6 func FF, 41.6 shift SS, 38.0 shift FF; own check | R22 |
 | insertion delay, SS | 350 / 420 ps | 388.8 clk_core, 384.7 clk_half, 375.5 clk_quarter, own check | R22 |
 | clock-pin slew, TT | 60 ps | 27.7 ps | R22 |
 | port skew | 50 to 500 ps by clock | at most 30.8 ps | R22 |
@@ -49,7 +49,7 @@ pending rows, since both pass. Release 1.0 is that run (doc/release.rst).
 | detailed route markers | 0 | 6 after five iterations, one of them a short | R22 |
 | DRC; LVS | clean | DRC passes (signoff's deck windows); LVS fails on the short | R22 |
 | crossings, equivalence, gate simulation | pass | pass | R22 |
-| scan shift, four-state, clock phase on the final netlist | pass | pass, 16 chains, 13,058 flops | R22 |
+| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,058 flops; phase on the RTL and on R22's final netlist (build/flow/6_final.v), seeds 1 to 4 | R22 |
 | SLVT share | at most 25 % | 1.9 % | R22 |
 | timing model against flat timing | 10 ps | +85.8 ps SS, +43.3 FF, 64 arcs missing | R22 |
 | power, TT workload | reported | 80.6 mW (62.2 mW in the SRAMs) | R22 |
