@@ -118,6 +118,19 @@ Misses
   descriptor tables abut.
 - Insertion: 388.8 ps for clk_core at SS against 350.
 
+Trial: rerouting the marker nets
+--------------------------------
+
+On a copy of R22's ECO database, the wires of the four signal nets in the
+M3 markers (net10218, net12090, net12165, net12208) were destroyed and
+detailed routing was run again on eight threads. The first attempt stopped
+on a pin without an access point on a net that had not been touched (DRT-1231,
+the SE pin of g_channel[6].u_fifo.stream_word[91]); with that pin's net also
+rerouted, five iterations took 11 minutes and left one marker, the M4
+spacing where the descriptor tables abut (157, 11, 4, 1, 1 markers). The
+short that fails lvs was gone. No timing, extraction or sign-off was run on
+that database, and the step is not yet a stage of the flow.
+
 Not run
 -------
 

@@ -81,6 +81,8 @@ through the SRAMs are estimates, since their timing views are typical only.
 - lvs and routing: one M3 short between VDD and a signal and five other
   markers (M3 against the supply rails, one M4 spacing where the descriptor
   tables abut). The ECO stage changes no wire, so nothing repairs them yet.
+  Rerouting the marker nets on a copy of R22's database left only the M4
+  marker (trial in the R22 record); it is not yet a stage of the flow.
 - Setup at SS on the quarter divider's own loop (-55.2 ps): hold buffers put
   there for a scan path from the same register. The root-branch registers
   must leave the scan chains (design review CT-8).
