@@ -81,9 +81,14 @@ set band_grid 2.16
 set band_bottom [snap [expr {($die_height - $bank_height) / 2.0}] $band_grid]
 set band_top [expr {$band_bottom + $bank_height}]
 
-# Table 0 serves engines 0 to 3 in the north strip.
+# Table 0 serves engines 0 to 3 in the north strip. The tables do not abut:
+# each has its lowest output pin 48 nm above its bottom edge on M4, the layer
+# its outline blocks, so the north table's pin access met the south table's
+# blockage in an M4 spacing marker in every run up to R22. The south table
+# stands 0.432 um (nine M4 tracks) lower, in the south strip.
+set table_gap 0.432
 place_inst -name [lindex $tables 0] -location "0 [expr {$band_bottom + $table_height}]" -orientation MY -status FIRM
-place_inst -name [lindex $tables 1] -location "0 $band_bottom" -orientation MY -status FIRM
+place_inst -name [lindex $tables 1] -location "0 [expr {$band_bottom - $table_gap}]" -orientation MY -status FIRM
 
 # Each pair is MY, channel, R0, so both banks face their channel, and pairs
 # stand back to back.

@@ -8,13 +8,24 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SCAN FLOPS
-# Every register outside the synchronizers becomes SDFHx1, which has the pins
-# of DFFHQNx1 plus SE and SI. The synchronizer stages stay plain flops, so no
-# chain can pass through or end on one.
+# Every register outside the synchronizers and the clock root becomes SDFHx1,
+# which has the pins of DFFHQNx1 plus SE and SI. The synchronizer stages stay
+# plain flops, so no chain can pass through or end on one. So do the
+# registers of the clock root (the two divider registers and the div_sync
+# register), which hang on the clk_core root ahead of every tree: on a chain,
+# their scan path into a late core-tree register took hold buffers on the
+# divider's own output, and the divider's next-state loop then missed setup
+# at SS by 55 ps (run R22). In mode shift test_mode bypasses the divider, so
+# these three registers and their next-state gates are not tested by scan.
 set scan_master [$db findMaster $scan_register_cell]
 set scan_flops {}
+set root_registers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $register_cell || [string match *_sync.* [$inst getName]]} {
+    continue
+  }
+  if {[string match u_clock_reset.* [$inst getName]]} {
+    lappend root_registers [$inst getName]
     continue
   }
   set name [$inst getName]
@@ -30,6 +41,10 @@ foreach inst [$block getInsts] {
   lappend scan_flops $flop
 }
 puts "scan swap: [llength $scan_flops] flops replaced by $scan_register_cell"
+if {[llength $root_registers] != 3} {
+  error "scan: expected 3 clock-root registers outside the chains, found [llength $root_registers]: $root_registers"
+}
+puts "scan swap: clock-root registers kept out of the chains: [join [lsort $root_registers] {, }]"
 
 read_sdc constraints/wfm_tile_func.sdc
 # Repair leaves a net under case analysis alone, and scan_en then reaches
@@ -163,12 +178,20 @@ foreach chain $chains {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties each scan output low, through a port buffer. The port moves
-  # onto the last register's output, and a driver left without loads goes,
-  # with a tie cell behind it that then drives nothing.
+  # The RTL ties each scan output low, through a port buffer. The port gets a
+  # buffer of its own beside its pin, driven by the last register's output,
+  # which also feeds logic. The old driver, left without loads, goes, with
+  # a tie cell behind it that then drives nothing.
   set port [$block findBTerm "scan_out\[$index\]"]
   set old_net [$port getNet]
-  $port connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $port connect $port_net
+  set port_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] "scan_out_buffer_$index"]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm Y] connect $port_net
+  set pin_box [$port getBBox]
+  $port_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $port_buffer setPlacementStatus PLACED
   if {[llength [$old_net getITerms]] == 1} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     set sources {}

@@ -112,14 +112,18 @@ switch $pass {
     # most of all at the SRAM address pins, whose hold time is the same at
     # every corner. Setup repair keeps every buffer here: in a trial it
     # removed 122 hold buffers that the fast corner needs.
+    # Electrical repair runs again after the first pass's setup rounds. In run
+    # R22, 28 nets behind the bank read-data registers left the first pass up
+    # to 43 ps over the slew limit at SS and reached sign-off 79 ps over, and
+    # electrical repair on that pass's database mended all of them with 51
+    # buffers.
     estimate_parasitics -global_routing
     read_constraints $mode
     stage_report 6_1_slow_final_before
-    if {[worst_slack -max] < 0.0 || [worst_slack -min] < 0.0} {
-      repair_step $mode slow_final {
-        repair_timing -setup -setup_margin 10 -skip_buffer_removal
-        repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-      }
+    repair_step $mode slow_final {
+      repair_electrical $::mode
+      repair_timing -setup -setup_margin 10 -skip_buffer_removal
+      repair_timing -hold -hold_margin 5 -max_buffer_percent 2
     }
   }
   fast_final {
