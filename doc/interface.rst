@@ -216,6 +216,13 @@ other spacing moves the reset tile's divided clocks by one to three clk_core
 cycles against the other tiles. Without any div_sync pulse the dividers run
 with an arbitrary phase.
 
+With test_mode high and scan_en low the tile keeps its function, but every
+clk_half, clk_quarter and clk_ring register is clocked by clk_core and the
+reset synchronizers are bypassed. The start latency then counts clk_core
+cycles. A channel needs a word every two clk_core cycles, while an engine
+fetches at most one every three, so a long segment plays with gaps that show
+when each word arrived.
+
 Commands
 --------
 
@@ -367,6 +374,15 @@ that arrives while the tile still holds one. Frames for other nodes pass
 through while the tile holds a frame, and the held frame is sent once the ring
 input has been idle for a cycle.
 
+The response to an access that is made (status 0x01) never starts before the
+seventh clk_ring edge after the edge that takes the frame's last byte. While
+every engine is idle and the ring input stays idle, it starts on exactly that
+edge. The access itself, with the request synchronizer on clk_core, then ends
+within one clk_ring cycle at the stated clock rates, and the other six cycles
+are the acknowledge synchronizer and the registers of the ring side. During
+playback the response can start later, because the access waits for a free
+bank or table cycle.
+
 Status register
 ~~~~~~~~~~~~~~~
 
@@ -393,6 +409,11 @@ cycles.
 
 Where requests meet
 -------------------
+
+A request is urgent while its engine plays its stream and has two or more free
+FIFO slots, counting the slot that the request fills. An engine that has taken
+a command but has not started is never urgent, so it never delays a word for a
+playing engine with two free slots.
 
 .. list-table::
    :header-rows: 1

@@ -13,6 +13,7 @@ module wfm_tile_tb;
   localparam int MAX_REPORTS = 40;
   localparam int RESPONSE_TIMEOUT = 1000;     // clk_ring cycles
   localparam int DROP_TIMEOUT = 100;          // clk_ring cycles
+  localparam int RING_RESPONSE = 7;           // clk_ring cycles from the last byte of an access made
 
   // The specification gives no bound for cmd_ready after a stream ends, so the bench allows this many clk_quarter cycles.
   localparam int READY_RETURN_QUARTERS = 8;
@@ -28,6 +29,12 @@ module wfm_tile_tb;
 
   // A playing engine may fetch a word up to this many clk_core edges after the ring write of it returned.
   localparam int REWRITE_WINDOW = 200;
+
+  // urgent class in test mode
+  localparam int URGENT_LENGTH = 24;          // words played by engine 0
+  localparam int URGENT_EDGES = 130;          // clk_core edges recorded per pass
+  localparam int URGENT_PASSES = 4;           // alone, then with the other commands on three edges in a row
+  localparam int URGENT_OTHERS = 50;          // edge before the first of those
 
   localparam logic [7:0] OP_WRITE_WORD = 8'h01;
   localparam logic [7:0] OP_READ_WORD = 8'h02;
@@ -144,6 +151,7 @@ module wfm_tile_tb;
   longint         channel_index [8];
   int             channel_underflows [8];
   longint         beats_checked;
+  int             commands_taken;
   int             underflow_total;
   int             mismatch_total;
   logic [7:0]     underflow_seen;
@@ -434,6 +442,14 @@ module wfm_tile_tb;
     end
   endtask
 
+  // No engine fetches a word or a descriptor.
+  function automatic bit engines_quiet();
+    for (int e = 0; e < 8; e++)
+      if (channel_state[e] != CH_IDLE && channel_state[e] != CH_ENDED)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // One access to this tile: checks the echoed fields, returns status and data bytes.
   task automatic ring_access_body(input logic [7:0] op, input int address, input logic [127:0] data,
                                   input logic [7:0] expected_status, output logic [7:0] status,
@@ -443,10 +459,15 @@ module wfm_tile_tb;
     bit received;
     int length;
     longint first_edge;
+    longint latency;
+    bit quiet;
+    int taken_before;
     frame = access_frame(op, address, data);
     status = 8'h00;
     returned = '0;
     ring_expect_quiet("before an access");
+    quiet = engines_quiet() && !ring_lenient;
+    taken_before = commands_taken;
     ring_send(frame, FRAME_LENGTH, 1'b0, 1'b0);
     ring_wait_frame(RESPONSE_TIMEOUT, received, response, length, first_edge);
     if (!received) begin
@@ -454,6 +475,16 @@ module wfm_tile_tb;
       return;
     end
     status = response[160 +: 8];
+    quiet = quiet && engines_quiet() && commands_taken == taken_before;
+
+    // response latency
+    latency = first_edge - tx_last_edge;
+    if (status === STATUS_DONE && latency < RING_RESPONSE)
+      fail($sformatf("ring op %02h: response %0d clk_ring cycles after the last byte, expected at least %0d", op,
+                     latency, RING_RESPONSE));
+    else if (status === STATUS_DONE && quiet && latency != RING_RESPONSE)
+      fail($sformatf("ring op %02h: response %0d clk_ring cycles after the last byte, engines idle, expected %0d", op,
+                     latency, RING_RESPONSE));
     returned = response[32 +: 128];
     if (length != FRAME_LENGTH)
       fail($sformatf("ring op %02h: response of %0d bytes, expected %0d", op, length, FRAME_LENGTH));
@@ -658,6 +689,7 @@ module wfm_tile_tb;
       fail($sformatf("channel %0d: bench error, descriptor %0d never written", e, channel_command[e][7:0]));
     channel_state[e] = CH_TAKEN;
     channel_take_edge[e] = edge_index;
+    commands_taken++;
     channel_first_word[e] = int'(descriptor[10:0]);
     channel_length[e] = descriptor_length(descriptor);
     channel_total[e] = 2 * longint'(channel_length[e]) * longint'(descriptor_repeats(descriptor));
@@ -1056,6 +1088,10 @@ module wfm_tile_tb;
     // test mode at the core rate, then func again on the grid
     load_segment(24, 690, 2, 1);
     test_mode_playback(690);
+    load_segment(25, 704, URGENT_LENGTH, 1);
+    for (int e = 1; e < 8; e++)
+      write_descriptor(25 + e, make_descriptor(704 + e, URGENT_LENGTH - e, 1));
+    test_mode_urgent(25, 704);
     play(8'hFF, commands, 1);
     check_status(8'h00);
   endtask
@@ -1077,34 +1113,12 @@ module wfm_tile_tb;
     longint ring_first;
     logic expected;
     logic [63:0] expected_data;
-    real reset_start;
 
-    // enter under both resets
-    wait_channels_idle(100000.0);
-    wait_core_offset();
-    reset_start = $realtime;
-    core_reset_assert();
-    ring_reset_assert();
-    checks_on = 1'b0;
-    ring_checks_on = 1'b0;
-    cmd_valid = '0;
-    cmd_data = '0;
-    cmd_start = 1'b0;
-    wait_core(4);
-    test_mode = 1'b1;
+    // Commands for engines 0 to 3 are offered for one clk_core cycle each on edges base + 6 to base + 9, the
+    // strobe follows on base + 10, and a five-byte frame for the next node arrives on base + 12 to base + 16.
     for (int i = 0; i < 5; i++)
       ring_bytes[i] = (i == 0) ? 8'h02 : 8'($urandom);
-    #(reset_start + 50.0 - $realtime);
-
-    // Both resets are released together. Commands for engines 0 to 3 are offered for one clk_core cycle
-    // each on edges base + 6 to base + 9, the strobe follows on base + 10, and a five-byte frame for the next
-    // node arrives on base + 12 to base + 16.
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
-    rst_ring_n = 1'b1;
-    core_reset_active = 1'b0;
-    ring_reset_active = 1'b0;
-    base = core_edge;
+    test_mode_enter(base);
     strobe_edge = base + 10;
     ring_first = base + 12;
     for (longint n = base + 1; n <= base + 70; n++) begin
@@ -1154,9 +1168,120 @@ module wfm_tile_tb;
       ring_in_frame = (n + 1 >= ring_first && n + 1 < ring_first + 5);
       ring_in_data = ring_in_frame ? ring_bytes[n + 1 - ring_first] : 8'h00;
     end
-    cmd_data = '0;
+    test_mode_leave();
+  endtask
 
-    // leave under both resets, with the divider phase set again on the grid
+  // Engine 0 plays segment first_segment at the core rate. It needs a word every two clk_core cycles and
+  // fetches one every three, so the gaps in its stream show when each word arrived. Once it plays with two slots
+  // free, each of its requests is urgent and is granted ahead of every ordinary one. Engine e of 1 to 7 takes
+  // segment first_segment + e without a strobe, so it only prefills and stays ordinary, and the engines must not
+  // move a single beat of engine 0. Their commands come on three edges in a row, one per pass, because an engine
+  // loads a request every three cycles and each alignment meets engine 0 in another bank cycle.
+  task automatic test_mode_urgent(input int first_segment, input int first_word);
+    logic         trace_valid [URGENT_PASSES][URGENT_EDGES];
+    logic [63:0]  trace_data [URGENT_PASSES][URGENT_EDGES];
+    logic [127:0] word;
+    logic         expected;
+    longint       base;
+    int           others_edge;
+    int           beats;
+    int           gaps;
+    int           edge_index;
+    for (int pass = 0; pass < URGENT_PASSES; pass++) begin
+      others_edge = (pass == 0) ? URGENT_EDGES : URGENT_OTHERS + pass;
+      test_mode_enter(base);
+      for (int n = 1; n < URGENT_EDGES; n++) begin
+        @(negedge clk_core);
+
+        // outputs launched on edge n
+        trace_valid[pass][n] = sample_valid[0];
+        trace_data[pass][n] = sample_data[63:0];
+        for (int e = 1; e < 8; e++) begin
+          expected = n < others_edge;
+          if (n >= 5 && cmd_ready[e] !== expected)
+            fail($sformatf("test mode: channel %0d cmd_ready %b on edge %0d, expected %b (command on edge %0d)", e,
+                           cmd_ready[e], n, expected, others_edge));
+          if (sample_valid[e] !== 1'b0)
+            fail($sformatf("test mode: channel %0d valid %b on edge %0d without a strobe", e, sample_valid[e], n));
+        end
+
+        // inputs sampled on edge n + 1
+        cmd_valid = '0;
+        cmd_start = (n + 1 == 6);
+        if (n + 1 == 6) begin
+          cmd_valid[0] = 1'b1;
+          cmd_data[15:0] = {8'd8, 8'(first_segment)};
+        end
+        if (n + 1 == others_edge) begin
+          cmd_valid = 8'hFE;
+          for (int e = 1; e < 8; e++)
+            cmd_data[16*e +: 16] = {8'd0, 8'(first_segment + e)};
+        end
+      end
+      test_mode_leave();
+    end
+
+    // the stream alone
+    beats = 0;
+    gaps = 0;
+    for (int n = 1; n < URGENT_EDGES; n++)
+      if (trace_valid[0][n] === 1'b1) begin
+        word = bank_image[first_word + beats / 2];
+        if (trace_data[0][n] !== (beats % 2 == 0 ? word[63:0] : word[127:64]))
+          fail($sformatf("test mode: channel 0 beat %0d on edge %0d is %016h, expected %016h", beats, n,
+                         trace_data[0][n], beats % 2 == 0 ? word[63:0] : word[127:64]));
+        beats++;
+      end else if (beats > 0 && beats < 2 * URGENT_LENGTH) begin
+        gaps++;
+      end
+    if (beats != 2 * URGENT_LENGTH || gaps == 0)
+      fail($sformatf("test mode: channel 0 gave %0d beats with %0d gaps, expected %0d beats with gaps", beats, gaps,
+                     2 * URGENT_LENGTH));
+
+    // the same stream beside the prefilling engines
+    for (int pass = 1; pass < URGENT_PASSES; pass++) begin
+      edge_index = 0;
+      for (int n = 1; n < URGENT_EDGES && edge_index == 0; n++)
+        if (trace_valid[pass][n] !== trace_valid[0][n] || trace_data[pass][n] !== trace_data[0][n])
+          edge_index = n;
+      if (edge_index != 0)
+        fail($sformatf("test mode: channel 0 valid %b %016h on edge %0d, prefill from edge %0d, alone %b %016h",
+                       trace_valid[pass][edge_index], trace_data[pass][edge_index], edge_index, URGENT_OTHERS + pass,
+                       trace_valid[0][edge_index], trace_data[0][edge_index]));
+    end
+  endtask
+
+  // Both resets are held for 50 ns while test_mode rises, and released together after a falling clk_core edge,
+  // whose index is returned as base.
+  task automatic test_mode_enter(output longint base);
+    real reset_start;
+    wait_channels_idle(100000.0);
+    wait_core_offset();
+    reset_start = $realtime;
+    core_reset_assert();
+    ring_reset_assert();
+    checks_on = 1'b0;
+    ring_checks_on = 1'b0;
+    cmd_valid = '0;
+    cmd_data = '0;
+    cmd_start = 1'b0;
+    wait_core(4);
+    test_mode = 1'b1;
+    #(reset_start + 50.0 - $realtime);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    core_reset_active = 1'b0;
+    ring_reset_active = 1'b0;
+    base = core_edge;
+  endtask
+
+  // Back to func under both resets, with the divider phase set again on the grid.
+  task automatic test_mode_leave();
+    real reset_start;
+    cmd_valid = '0;
+    cmd_data = '0;
+    cmd_start = 1'b0;
     wait_core_offset();
     reset_start = $realtime;
     core_reset_assert();
@@ -1844,6 +1969,7 @@ module wfm_tile_tb;
       channel_underflows[e] = 0;
     end
     beats_checked = 0;
+    commands_taken = 0;
     underflow_total = 0;
     mismatch_total = 0;
     underflow_seen = '0;
