@@ -1,17 +1,14 @@
 # ECO ON THE ROUTED DATABASE
-# Two passes, each with one corner loaded, as sign-off times them:
+# Passes, each with one corner loaded, as sign-off times them:
 #   ECO_PASS=setup  6_route.odb -> 6_eco_swaps.txt  setup at SS, Vt swaps chosen
 #   flow/eco_apply.tcl  6_route.odb -> 6_eco_setup.odb  the swaps made
-#   ECO_PASS=hold   6_eco_setup.odb -> 6_eco.odb   hold at FF, reported
+#   flow/eco_route.tcl  6_eco_setup.odb -> 6_eco_route.odb  electrical repair,
+#                       changed and marker nets routed again
+#   ECO_PASS=hold   6_eco_route.odb -> 6_eco.odb   hold at FF, reported
 #
-# The ECO changes no wire. Swapping a cell between the kit's LVT, RVT and SLVT
-# flavours keeps its outline and pins, so the routed wires stay valid and
-# only the GDS changes. An ECO that adds or moves cells would need detailed
-# routing again: on this layout detailed_route, run on the routed database
-# after an incremental global route, rerouted every net (23,271 markers after
-# its first iteration, against 2,653 in the database it started from) and
-# ended with open nets and a crash after two iterations (run R14). Hold misses after
-# routing are therefore reported here, not repaired, and stand as misses.
+# Swapping a cell between the kit's LVT, RVT and SLVT flavours keeps its
+# outline and pins, so the swaps keep every wire. Hold misses after routing
+# are reported here, not repaired, and stand as misses.
 source flow/settings.tcl
 source flow/report.tcl
 set flow_dir $::env(FLOW_DIR)
@@ -20,7 +17,7 @@ file mkdir $flow_dir/reports
 set pass $::env(ECO_PASS)
 set passes {
   setup {SS 6_route.odb 6_eco_setup.odb}
-  hold  {FF 6_eco_setup.odb 6_eco.odb}
+  hold  {FF 6_eco_route.odb 6_eco.odb}
 }
 if {![dict exists $passes $pass]} {
   error "eco: unknown pass '$pass'"

@@ -2,7 +2,7 @@
 BACKEND_SCRIPTS := flow/report.tcl $(SETTINGS) $(LIBERTY) $(CONSTRAINTS)
 CTS_INPUTS := flow/cts.tcl flow/cts_repair.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/5_cts.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
 FINISH_INPUTS := flow/finish.tcl flow/final_report.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb
 STREAM_INPUTS := flow/stream.py $(FLOW_DIR)/6_final.def
 
@@ -47,6 +47,7 @@ $(FLOW_DIR)/6_eco.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(LOGS)
 	ECO_PASS=setup timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_setup.log
 	timeout $(TIMEOUT) $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/6_eco_apply.log
+	timeout $(TIMEOUT) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/6_eco_route.log
 	ECO_PASS=hold timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_hold.log
 
 # FINISHING
