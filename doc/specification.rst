@@ -453,17 +453,14 @@ stage stands at the south edge and its second at the north edge.
 Clock trees
 -----------
 
-clk_core enters at the south centre and drives one root buffer and the two
-divider registers. The divided clocks start a clock-to-output and a mux
-after the pin, so they are the late ones, and their registers are not put
-behind the root buffer. The root buffer clocks the divider's reset
-synchronizer and the div_sync register, and the core tree carries a buffer
-at its head. The divider registers, the inverters behind them and the bypass
-muxes are SLVT cells. Every other load of a root register, such as logic far
-across the core, hangs behind a buffer beside the register, so that no long
-wire slows a divided clock. In mode shift the bypass legs are taken after a
-delay that matches the divider, and the clk_ring tree is delayed to the
-clk_core mean.
+clk_core enters at the south centre and drives one root buffer. The divider
+registers, the divider's reset synchronizer and the div_sync register hang on
+it, so the divided clocks start one clock-to-output after the root, and the
+core tree carries a matching buffer at its head. Every other load of a root
+register, such as logic far across the core, hangs behind a buffer beside
+the register, so that no long wire slows a divided clock. In
+mode shift the bypass legs are taken after a delay that matches the divider,
+and the clk_ring tree is delayed to the clk_core mean.
 
 Below its root every clock has the same four levels, built by the flow
 rather than by the tree builder:
@@ -490,22 +487,17 @@ rather than by the tree builder:
 A group is formed by halving the longer side of its members' box until the
 count and span fit, and its buffer stands at the members' centre (moved to
 the nearest macro edge if that falls on a macro). The 48 FIFO slot clock
-gates (ICGx4, SLVT) stand beside the taps under the trunks, each over its own
+gates (ICGx4) stand beside the taps under the trunks, each over its own
 leaves, so a gated register is also two cells below a trunk. Each SRAM clock
-pin has a BUFx16f of its own, fed beside the nearest core leaf. The root of
-each tree (the core's head buffer, or a bypass mux) drives one BUFx16f feed
-buffer beside it for every spine, so that each spine wire has a driver of
-its own.
+pin has a BUFx12 of its own, fed beside the nearest core leaf.
 
 The spine and trunk wires differ in length, so the subtrees under one root
-arrive up to 200 ps apart before balancing. Going up from the taps, every
-buffer or gate whose registers are early on average against the latest cell
-under the same parent gets BUFx2 delay cells at its input, so that cells
-rather than wire make up the difference. Balanced from the spines down
-against the latest cell of each whole level, the latest spine, trunk and tap
-added up even where they lay on different branches. The leaves are left as
-built. The roots of clk_core, clk_half and clk_quarter then get BUFx12 delay
-cells until their mean arrivals agree within 10 ps at SS. The tree stage runs on one thread: on eight threads
+arrive up to 200 ps apart before balancing. Going down from the spines, every
+buffer or gate whose registers are early on average against the latest of its
+level gets BUFx2 delay cells at its input, so that cells rather than wire
+make up the difference. The leaves are left as built. The roots of clk_core,
+clk_half and clk_quarter then get BUFx12 delay cells until their mean arrivals
+agree within 10 ps at SS. The tree stage runs on one thread: on eight threads
 two builds from one placement gave different trees (runs R16 and R18).
 
 The tree builder's H-tree branched in two at every buffer, with seven levels
@@ -515,11 +507,8 @@ stage, against 36 ps with these trees (run R20).
 Delay budget
 ~~~~~~~~~~~~
 
-Delays in ps on the latest path of each clock at the tree stage (after the
-repair passes, 5_cts.odb), with estimated parasitics, clock pin included.
-Each stage runs to the input of the next level. The latest clk_core path is
-a free register at SS and a gated FIFO slot register at FF, and the latest
-clk_half path at FF ends at its reset synchronizer.
+Delays in ps on the latest path of each clock at the tree stage, with
+estimated parasitics (run R20, the tree of R22), clock pin included.
 
 .. list-table::
    :header-rows: 1
@@ -529,58 +518,56 @@ clk_half path at FF ends at its reset synchronizer.
      - clk_core FF
      - clk_half SS
      - clk_half FF
-   * - pin, and the root buffer of the core
-     - 34.0
-     - 20.0
-     - 10.0
-     - 5.5
-   * - divider clock-to-output, inverter and mux, or the core's head buffer
-     - 24.3
-     - 15.9
-     - 99.8
-     - 57.2
-   * - root delays
-     - 0
-     - 0
-     - 0
-     - 0
-   * - feed buffer and spine wire
-     - 60.1
-     - 74.9
-     - 43.6
-     - 44.0
-   * - spine with its balance
-     - 74.8
-     - 24.8
-     - 50.7
-     - 26.1
+   * - pin and root buffer
+     - 26
+     - 16
+     - 26
+     - 16
+   * - divider clock-to-output and mux, or the core's matching buffer
+     - 22
+     - 13
+     - 100
+     - 53
+   * - root delays, or the mux's drive buffer
+     - 50
+     - 28
+     - 28
+     - 15
+   * - root wire, spine balance and spine
+     - 131
+     - 98
+     - 88
+     - 71
    * - trunk with its balance
-     - 60.4
-     - 18.9
-     - 40.9
-     - 35.9
-   * - tap or clock gate with its balance
-     - 40.1
-     - 44.1
-     - 55.0
-     - 31.3
+     - 50
+     - 30
+     - 46
+     - 33
+   * - tap with its balance
+     - 61
+     - 39
+     - 54
+     - 33
    * - leaf and register pin
-     - 34.9
-     - 26.2
-     - 25.9
-     - 12.3
+     - 39
+     - 28
+     - 30
+     - 21
    * - total
-     - 328.6
-     - 224.8
-     - 325.9
-     - 212.3
+     - 378
+     - 253
+     - 373
+     - 243
 
-The spine wires are the largest terms, because the farthest core spine
-stands 170 to 210 um from the pin. The mean arrivals before root balance
-are 295, 297 and 274 ps at SS for clk_core, clk_half and clk_quarter, so
-only clk_quarter takes a root delay. clk_quarter (309.7 ps) and clk_ring
-have the same levels over 162 and 190 sinks. These figures rest on estimated
-wire. The routed tree is measured by the own checks on the routed database.
+The root wire is the largest single term: the core root's last delay cell
+drives the four spine nets (66 fF), and the farthest spine is 150 um from
+it. clk_quarter and clk_ring have the same levels over 162 and 190 sinks and
+land within 20 ps of these totals. The latest clk_core sink is an SRAM clock
+pin at 412.8 ps (registers 407.6 ps), against the requirements' 350 ps at SS,
+because the three roots are held to the mean of clk_half, which starts a
+divider clock-to-output and a mux (about 150 ps) after the pin. Meeting the
+target needs a faster clk_half root and a stronger spine feed, not more
+balance (design review, findings CT-1 and CT-2).
 
 Clock nets route on M5 to M7. The nets above the leaves take double spacing;
 the leaves keep the default rule. The plan asked for double width as well,

@@ -22,10 +22,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
 # CLOCK CELLS
-# The root and tree buffers are SLVT, the fastest flavour, to shorten the
-# insertion delay. They are about 2 % of the cells, against the SLVT share
-# limit of 25 %.
-set root_buffer_cell BUFx12_ASAP7_75t_SL
+# The tree buffers are SLVT, the fastest flavour, to shorten the insertion
+# delay; they are about 2 % of the cells, against the SLVT share limit of 25 %.
+set root_buffer_cell BUFx12_ASAP7_75t_L
 set delay_cell BUFx2_ASAP7_75t_L
 set isolation_cell BUFx2_ASAP7_75t_L
 
@@ -43,13 +42,10 @@ proc new_net {name} {
 }
 
 # CLK_CORE ROOT
-# The pin at the south centre drives one root buffer and the two divider
-# registers, so that the divided clocks, which are the late ones, start one
-# buffer ahead of the core tree. The root buffer clocks the divider's reset
-# synchronizer and div_sync register, the test legs of the three clock muxes
-# through a delay that stands for the divider's clock-to-output, and the
-# delay at the head of the core tree. With all five root registers on the pin
-# the port net was slow enough to delay the core tree by 13 ps at SS.
+# The pin at the south centre drives one root buffer. Its net clocks the
+# divider, the divider's reset synchronizer and div_sync register, the test
+# legs of the three clock muxes through a delay that stands for the divider's
+# clock-to-output, and the delay at the head of the core tree.
 set clock_port [$block findBTerm clk_core]
 set port_net [$clock_port getNet]
 set pin_box [$clock_port getBBox]
@@ -112,10 +108,8 @@ set test_delay [new_cell $delay_cell u_clock_test_delay [expr {$root_x - 2.0}] $
 [$test_delay findITerm Y] connect $test_net
 
 foreach iterm $divider_pins {
-  if {![string match u_clock_reset.u_*_mux.clk_func* [[$iterm getInst] getName]]} {
-    $iterm disconnect
-    $iterm connect $root_net
-  }
+  $iterm disconnect
+  $iterm connect $root_net
 }
 foreach iterm $test_pins {
   $iterm disconnect
@@ -166,12 +160,10 @@ foreach inst [lsort -unique $divider_cells] {
 }
 
 # DIVIDED CLOCK DRIVERS
-# The divider registers, the inverters behind them and the bypass muxes are
-# LVT cells from the wrappers and the netlist, and at SS they put 112 ps
-# between the root buffer and a divided clock, which the core tree then had
-# to wait for. They become SLVT, and the inverters and muxes are sized up. A
-# larger register is no faster on its few fF of load. Each mux drives only
-# the feed buffers of its tree, which stand beside it.
+# The bypass muxes and the inverters behind the divider registers are single
+# drive cells from the wrappers and the netlist. They are sized up, and each
+# mux gets a strong buffer beside it, because the tree builder puts the first
+# buffer of a tree at the centre of its sinks, far from the mux.
 proc add_delay {net cell {label delay}} {
   set driver {}
   set loads {}
@@ -199,26 +191,17 @@ proc add_delay {net cell {label delay}} {
   return $delayed
 }
 
-set divider_register_cell DFFHQNx1_ASAP7_75t_SL
-foreach iterm $divider_pins {
-  set register [$iterm getInst]
-  if {[string match u_clock_reset.u_*_mux.clk_func* [$register getName]] &&
-      [string match DFFHQN* [[$register getMaster] getName]]} {
-    $register swapMaster [$db findMaster $divider_register_cell]
-  }
-}
-
 set mux_trees {}
 foreach mux_name {u_half_mux u_quarter_mux u_ring_mux} {
   set mux [$block findInst u_clock_reset.$mux_name.u_mux]
-  $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+  $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
   set a1_net [[$mux findITerm A1] getNet]
   foreach driver [$a1_net getITerms] {
-    if {[$driver isOutputSignal] && [string match INVx* [[[$driver getInst] getMaster] getName]]} {
-      [$driver getInst] swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "INVx1_ASAP7_75t_L"} {
+      [$driver getInst] swapMaster [$db findMaster INVx3_ASAP7_75t_L]
     }
   }
-  dict set mux_trees $mux_name [[$mux findITerm Y] getNet]
+  dict set mux_trees $mux_name [add_delay [[$mux findITerm Y] getNet] $root_buffer_cell drive]
 }
 
 # ROOT REGISTER OUTPUTS
@@ -276,7 +259,7 @@ detailed_placement
 # buffers below a trunk buffer.
 set leaf_cell BUFx12_ASAP7_75t_SL
 set upper_cell BUFx16f_ASAP7_75t_SL
-set gate_cell ICGx4_ASAP7_75t_SL
+set gate_cell ICGx4_ASAP7_75t_L
 set tree_levels {
   leaf  24  20.0
   tap   10  60.0
@@ -391,32 +374,6 @@ proc build_tree {net levels {gates_at {}}} {
   puts "clock tree [$net getName]: $sinks sinks, [join $counts {, }], [llength $items] on the root"
 }
 
-# One feed buffer beside the root driver for each top buffer of a tree. With
-# every spine wire on one net of about 250 um, the root cell and the wire to
-# the farthest spine took 95 ps at SS, and the slow edge there stretched the
-# next delay cell to 46 ps.
-proc feed_top {net} {
-  regsub -all {[^A-Za-z0-9_]+} [$net getName] _ base
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-    } else {
-      lappend loads $iterm
-    }
-  }
-  set index 0
-  foreach iterm $loads {
-    set buffer [new_cell $::feed_cell clkbuf_feed_${base}_$index [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu + 0.27 * ($index + 1)}]]
-    set feed_net [new_net clknet_feed_${base}_$index]
-    $iterm disconnect
-    $iterm connect $feed_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $feed_net
-    incr index
-  }
-}
-
 set slot_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -424,12 +381,9 @@ foreach inst [$block getInsts] {
     lappend slot_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set feed_cell BUFx16f_ASAP7_75t_SL
 build_tree $core_net $tree_levels trunk
-feed_top $core_net
 foreach mux_name {u_half_mux u_quarter_mux u_ring_mux} {
   build_tree [dict get $mux_trees $mux_name] $tree_levels
-  feed_top [dict get $mux_trees $mux_name]
 }
 foreach net $slot_nets {
   build_tree $net [lrange $tree_levels 0 2]
@@ -441,10 +395,8 @@ set_propagated_clock [all_clocks]
 # two of them on one BUFx8 leaf put its registers at 98 ps of clock slew at
 # SS. Each macro therefore gets a buffer of its own beside the nearest leaf
 # buffer of the core tree, fed from the same net, so that it is still clocked
-# with that leaf's registers. The buffer is a BUFx16f, as a BUFx12 took
-# 34 ps at SS on the macro pin and made the macros the latest clk_core sinks.
-# A leaf belongs to the core tree when its buffers lead back to clk_core_tree
-# without passing a clock gate.
+# with that leaf's registers. A leaf belongs to the core tree when its
+# buffers lead back to clk_core_tree without passing a clock gate.
 proc on_core_tree {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[$net getName] eq "clk_core_tree"} {
@@ -483,7 +435,7 @@ foreach net [$block getNets] {
   }
 }
 puts "macro clock: [llength $leaf_nets] leaf nets on the core tree"
-set macro_clock_cell BUFx16f_ASAP7_75t_SL
+set macro_clock_cell BUFx12_ASAP7_75t_SL
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set best {}
@@ -508,13 +460,10 @@ estimate_parasitics -placement
 # TREE BALANCE
 # The spine and trunk wires differ in length, so subtrees under one root
 # arrive up to 200 ps apart at SS, and a gated slot register sits a clock
-# gate later than a free register beside it. Going up the levels from the
-# taps, every buffer or gate whose registers are early on average against the
-# latest cell under the same parent gets delay cells at its input. Cells
-# rather than wire make up the difference, so that it tracks from SS to FF.
-# Balancing from the spines down against the latest cell of the whole level
-# stacked the latest spine, trunk and tap even where they lay on different
-# branches, and cost about 25 ps of clk_core insertion at SS.
+# gate later than a free register beside it. Going down the levels, every
+# buffer or gate whose registers are early on average against the latest of
+# its level and clock gets delay cells at its input. Cells rather than wire
+# make up the difference, so that it tracks from SS to FF.
 set balance_tolerance 10.0
 set delay_cell_small BUFx2_ASAP7_75t_L
 set delay_step 22.0 ;# ps of one delay cell at SS
@@ -633,62 +582,30 @@ proc delay_input {inst_name} {
   [$cell findITerm Y] connect $delayed
 }
 
-# The tree cell of the next level up that feeds a tree cell, or "root".
-proc parent_of {inst level} {
-  set parent_level [dict get {tap trunk trunk spine spine {}} $level]
-  set net [[input_of $inst] getNet]
-  for {set depth 0} {$depth < 24 && $parent_level ne {}} {incr depth} {
-    if {[lsearch -exact $::root_nets [$net getName]] >= 0} {
-      break
-    }
-    set driver [net_driver $net]
-    if {$driver eq {}} {
-      break
-    }
-    if {[level_of $driver] eq $parent_level} {
-      return [$driver getName]
-    }
-    set input [input_of $driver]
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return root
-}
-
 set ::clock_tree_built 1
 set balance_cells 0
-foreach level {tap trunk spine} {
+foreach level {spine trunk tap} {
   set targets {}
   for {set round 0} {$round < 2} {incr round} {
     set added 0
     dict for {clock owners} [level_means $level] {
-      set groups {}
+      set earliest [tcl::mathfunc::min {*}[dict values $owners]]
+      if {![dict exists $targets $clock]} {
+        dict set targets $clock [tcl::mathfunc::max {*}[dict values $owners]]
+      }
+      set latest [dict get $targets $clock]
+      puts [format "balance %s %d: %s %d cells, %.1f to %.1f ps, target %.1f ps" $level $round $clock [dict size $owners] $earliest [tcl::mathfunc::max {*}[dict values $owners]] $latest]
       dict for {owner time} $owners {
-        dict lappend groups [parent_of [$block findInst $owner] $level] $owner $time
-      }
-      set spread 0.0
-      dict for {parent members} $groups {
-        if {![dict exists $targets $clock $parent]} {
-          dict set targets $clock $parent [tcl::mathfunc::max {*}[dict values $members]]
+        set short [expr {$latest - $time}]
+        if {$short <= $balance_tolerance} {
+          continue
         }
-        set latest [dict get $targets $clock $parent]
-        dict for {owner time} $members {
-          set spread [expr {max($spread, $latest - $time)}]
-          set short [expr {$latest - $time}]
-          if {$short <= $balance_tolerance} {
-            continue
-          }
-          set count [expr {max(1, int(($short - $balance_tolerance / 2.0) / $delay_step))}]
-          for {set step 0} {$step < $count} {incr step} {
-            delay_input $owner
-          }
-          incr added $count
+        set count [expr {max(1, int(($short - $balance_tolerance / 2.0) / $delay_step))}]
+        for {set step 0} {$step < $count} {incr step} {
+          delay_input $owner
         }
+        incr added $count
       }
-      puts [format "balance %s %d: %s %d cells under %d parents, %.1f to %.1f ps, at most %.1f ps short" $level $round $clock \
-        [dict size $owners] [dict size $groups] [tcl::mathfunc::min {*}[dict values $owners]] [tcl::mathfunc::max {*}[dict values $owners]] $spread]
     }
     incr balance_cells $added
     if {!$added} {
@@ -703,8 +620,9 @@ puts "tree balance: $balance_cells delay cells"
 # differ in depth. Each root that is early against the latest of clk_core,
 # clk_half and clk_quarter gets delay cells until their mean arrivals at the
 # slow corner agree within 10 ps, or within half the step of one delay cell.
-# The delay cells are strong buffers, because each drives the feed buffers
-# of a whole tree.
+# The delay cells are strong buffers, because the core root drives a long
+# wire to the first buffer of its tree, and a weak cell there adds 70 ps at a
+# step.
 set balance_tolerance 10.0
 
 # Roots are balanced on the early arrivals, scaled back by the early derate.

@@ -1,14 +1,16 @@
 # ECO ON THE ROUTED DATABASE
 # Passes, each with one corner loaded, as sign-off times them:
-#   ECO_PASS=setup  6_route.odb -> 6_eco_swaps.txt  setup at SS, Vt swaps chosen
-#   flow/eco_apply.tcl  6_route.odb -> 6_eco_setup.odb  the swaps made
-#   flow/eco_route.tcl  6_eco_setup.odb -> 6_eco_route.odb  electrical repair,
-#                       changed and marker nets routed again
-#   ECO_PASS=hold   6_eco_route.odb -> 6_eco.odb   hold at FF, reported
+#   ECO_PASS=setup        6_route.odb -> 6_eco_swaps.txt, SS parasitics  Vt swaps chosen
+#   flow/eco_apply.tcl    6_route.odb -> 6_eco_setup.odb  the swaps made
+#   ECO_PASS=hold         6_eco_setup.odb -> FF parasitics  hold at FF reported
+#   flow/eco_route.tcl    6_eco_setup.odb -> 6_eco.odb  hold and electrical repair,
+#                         changed and marker nets routed again
 #
 # Swapping a cell between the kit's LVT, RVT and SLVT flavours keeps its
-# outline and pins, so the swaps keep every wire. Hold misses after routing
-# are reported here, not repaired, and stand as misses.
+# outline and pins, so the swaps keep every wire. A session that extracts
+# parasitics drops the router's patches from the database in memory, so the
+# passes here write parasitics and reports only, and the edits are made in
+# sessions that read them.
 source flow/settings.tcl
 source flow/report.tcl
 set flow_dir $::env(FLOW_DIR)
@@ -17,7 +19,7 @@ file mkdir $flow_dir/reports
 set pass $::env(ECO_PASS)
 set passes {
   setup {SS 6_route.odb 6_eco_setup.odb}
-  hold  {FF 6_eco_route.odb 6_eco.odb}
+  hold  {FF 6_eco_setup.odb {}}
 }
 if {![dict exists $passes $pass]} {
   error "eco: unknown pass '$pass'"
@@ -102,15 +104,8 @@ puts [format "eco %s: worst %s slack at %s %.1f ps after the stage" $pass \
   [expr {$side eq "max" ? "setup" : "hold"}] $corner $worst]
 if {$pass eq "hold"} {
   set report [open $flow_dir/reports/6_eco_hold_misses.rpt w]
-  puts $report "hold misses at $corner on the routed database, left for the next layout pass"
+  puts $report "hold misses at $corner on the routed database, before the hold repair of flow/eco_route.tcl"
   close $report
   report_checks -path_delay min -corner $corner -group_path_count 50 -endpoint_path_count 1 \
     -slack_max 0.0 -format end >> $flow_dir/reports/6_eco_hold_misses.rpt
-}
-
-# The hold pass changes nothing, and this session has extracted parasitics,
-# which drops the router's patches from the database in memory. Its input is
-# therefore passed on as it is, patches and all.
-if {$pass eq "hold"} {
-  file copy -force $flow_dir/$input $flow_dir/$output
 }

@@ -1,25 +1,45 @@
 # ECO ROUTE
-# 6_eco_setup.odb -> 6_eco_route.odb, at SS with the parasitics that the
-# setup pass extracted. Electrical repair runs on the routed database, and
-# the nets it changes are routed again, with the nets of the router's
-# markers. The session extracts nothing, so the router's patches stay.
+# Passes on the routed database, each with one corner and one mode loaded and
+# the parasitics that flow/eco.tcl extracted. None extracts, so the router's
+# patches stay. A session reads one mode only: after an edit, reading the
+# other mode's constraints stopped the timer with a crash.
+#   ECO_ROUTE_PASS=hold        6_eco_setup.odb     -> 6_eco_hold_func.odb  hold at FF in func
+#   ECO_ROUTE_PASS=hold_shift  6_eco_hold_func.odb -> 6_eco_hold.odb       hold at FF in shift
+#   ECO_ROUTE_PASS=route       6_eco_hold.odb      -> 6_eco.odb            electrical repair at SS,
+#                              then every changed net and every net of the router's
+#                              markers routed again
+# The global router runs incrementally around each repair, so that every new
+# net gets guides for the detailed router. Only new and resized cells move in
+# legalization, and the nets that keep their wires are not routed again.
 source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
-read_kit SS
-read_db $flow_dir/6_eco_setup.odb
+set pass $::env(ECO_ROUTE_PASS)
+set passes {
+  hold       {FF func  6_eco_setup.odb     6_eco_hold.spef  6_eco_hold_func.odb}
+  hold_shift {FF shift 6_eco_hold_func.odb 6_eco_hold.spef  6_eco_hold.odb}
+  route      {SS func  6_eco_hold.odb      6_eco_setup.spef 6_eco.odb}
+}
+if {![dict exists $passes $pass]} {
+  error "eco route: unknown pass '$pass'"
+}
+lassign [dict get $passes $pass] corner mode input parasitics output
+
+read_kit $corner
+read_db $flow_dir/$input
 set block [ord::get_db_block]
 source $rc_script
-read_spef -corner SS $flow_dir/6_eco_setup.spef
-read_constraints func
+read_spef -corner $corner $flow_dir/$parasitics
+read_constraints $mode
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
-set report [open $flow_dir/reports/6_eco_route.rpt w]
+set report [open $flow_dir/reports/6_eco_route_$pass.rpt w]
 proc note {text} {
   puts $::report $text
-  puts "eco route: $text"
+  puts "eco route $::pass: $text"
 }
 
 set before [dict create]
@@ -27,12 +47,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# ELECTRICAL REPAIR
-# The slew and load limits of sign-off, on the routed wires. Only new and
-# resized cells move in legalization.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-read_constraints func
+# REPAIR
+global_route -start_incremental
+if {$pass eq "route"} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  read_constraints $mode
+  note [format "setup in func at SS after electrical repair %.1f ps" [worst_slack -max]]
+} else {
+  note [format "hold in %s at FF before %.1f ps" $mode [worst_slack -min]]
+  repair_timing -hold -hold_margin 5
+  note [format "hold in %s at FF after %.1f ps" $mode [worst_slack -min]]
+}
 
 set moving 0
 foreach inst [$block getInsts] {
@@ -51,6 +77,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+global_route -end_incremental
 note "$moving cells new or resized, [llength [$block getInsts]] instances"
 
 # NETS TO ROUTE AGAIN
@@ -69,28 +96,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every signal net named in a marker of the router's last iteration.
-set markers [open $flow_dir/reports/6_2_route_drc.rpt]
-set marker_count 0
-while {[gets $markers line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr marker_count
-  }
-  foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "eco route: marker net $name not found"
-    }
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] marker
+# In the route pass, every net left without wires by the hold passes and every
+# signal net named in a marker of the router's last iteration.
+if {$pass eq "route"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set nets [$net getName] hold
     }
   }
+  set markers [open $flow_dir/reports/6_2_route_drc.rpt]
+  set marker_count 0
+  while {[gets $markers line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr marker_count
+    }
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco route: marker net $name not found"
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] marker
+      }
+    }
+  }
+  close $markers
+  note "$marker_count router markers before"
 }
-close $markers
-note "$marker_count router markers before, [dict size $nets] nets to route again"
+note "[dict size $nets] nets to route again"
 
 proc destroy_wire {net} {
   set wire [$net getWire]
@@ -98,8 +135,21 @@ proc destroy_wire {net} {
     odb::dbWire_destroy $wire
   }
 }
+set unguided 0
 foreach name [dict keys $nets] {
-  destroy_wire [$block findNet $name]
+  set net [$block findNet $name]
+  destroy_wire $net
+  if {![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "eco route: $unguided nets to route have no guides"
+}
+if {$pass ne "route"} {
+  close $report
+  write_db $flow_dir/$output
+  exit
 }
 
 # DETAILED ROUTE
@@ -150,4 +200,4 @@ if {$open > 0} {
   error "eco route: $open signal nets have no wires"
 }
 
-write_db $flow_dir/6_eco_route.odb
+write_db $flow_dir/$output
