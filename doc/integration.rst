@@ -192,64 +192,137 @@ Hand-off views
 build/flow/views, with one OpenROAD run for each corner or mode
 (flow/views.tcl).
 
-===================  ============================================  =====
-file                 view                                          pass
-===================  ============================================  =====
-wfm_tile.gds         layout, copied from 6_final.gds
-wfm_tile.lef         abstract, ``write_abstract_lef``              SS
-wfm_tile.v           final netlist without fill and taps
-wfm_tile_SS.spef     parasitics, ``extract_parasitics``            SS
-wfm_tile_FF.spef     parasitics, ``extract_parasitics``            FF
-wfm_tile_func.sdc    constraints of mode func, ``write_sdc``       SS
-wfm_tile_shift.sdc   constraints of mode shift, ``write_sdc``      shift
-wfm_tile_SS.lib      timing model, ``write_timing_model``          SS
-wfm_tile_FF.lib      timing model, ``write_timing_model``          FF
-===================  ============================================  =====
+=====================  ============================================  =====
+file                   view                                          pass
+=====================  ============================================  =====
+wfm_tile.gds           layout, copied from 6_final.gds
+wfm_tile.lef           abstract, ``write_abstract_lef``              SS
+wfm_tile.v             final netlist without fill and taps
+wfm_tile_SS.spef       parasitics, ``extract_parasitics``            SS
+wfm_tile_FF.spef       parasitics, ``extract_parasitics``            FF
+wfm_tile_func.sdc      constraints of mode func, ``write_sdc``       SS
+wfm_tile_shift.sdc     constraints of mode shift, ``write_sdc``      shift
+wfm_tile_SS.lib        timing model, latest arcs                     SS
+wfm_tile_SS_min.lib    timing model, earliest arcs                   SS
+wfm_tile_FF.lib        timing model, latest arcs                     FF
+wfm_tile_FF_min.lib    timing model, earliest arcs                   FF
+=====================  ============================================  =====
 
 Both SPEF files come from the kit's one set of extraction rules, and in the
 views written from R18's database they differ only in their header. The SDC
 files are written out resolved, in ps and fF, and keep the BUFx2 driving cell
 and the 5 fF load. The shift SDC is written on the SS parasitics.
 
-The timing model has three known faults (R18 and R22):
+Timing model
+~~~~~~~~~~~~
 
-* It has no arcs for the ports on clk_half and clk_quarter, which are every
-  cmd_* and sample_* port. The requirements (section Hand-off) ask for a
-  model of all three synchronous clocks.
-* It is written without the 5 % derates, so its setup and hold requirements
-  on result_in and ring_in are 12.7 to 51.4 ps optimistic.
-* It uses one clock-to-output table for both max and min, so the earliest
-  result_out and ring_out change comes 31.1 to 61.9 ps before the model says.
-  The latest outputs and div_sync agree within 5.0 ps.
+flow/timing_model.tcl writes the model in the views run of its corner. It
+times the final netlist with that corner's parasitics and the func
+constraints, derates included and the ports' BUFx2 left out, and writes what
+it finds at every port. The max library holds the latest clock-to-output
+arcs and the min library the earliest, and both hold the same setup and hold
+constraints. The chip reads the pair at each corner:
 
-Until the model passes its check, the chip times the tile flat from
-wfm_tile.v, the SPEF of the corner and wfm_tile_func.sdc.
+.. code-block:: tcl
 
-``make own-timing-model`` reads each model as the chip would, as one
-``wfm_tile`` instance in a wrapper with the BUFx2 on every input and 5 fF on
-every output. It compares the model with flat timing of the final netlist,
-the views' SPEF and the func SDC at the same corner, for a sample of ports on
-each interface. It compares the setup and hold requirement of every input
-against its clock edge, and the latest and earliest output after the
+   read_liberty -corner SS -max wfm_tile_SS.lib
+   read_liberty -corner SS -min wfm_tile_SS_min.lib
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */wfm_tile]
+   set_timing_derate -late 1.0 -cell_delay [get_lib_cells */wfm_tile]
+
+* The arcs already carry the tile's derates (5 % on cells and wires, 10 % on
+  the SRAMs), so the chip exempts the tile from its own cell derate, as in
+  the last two lines.
+* At SS the earliest output comes 61 to 78 ps before the latest on the
+  sampled ports. A chip that reads the max library alone times hold against
+  the latest outputs.
+* Outputs are tabled by the load on the pin (0.72 to 46.08 fF). Output pins
+  have no capacitance of their own, since the tables hold the tile's wire up
+  to the pin.
+* Setup and hold are tabled by the data transition at the pin (5 to
+  320 ps). Nearly every data input starts with a hold buffer (HB4xp67), and
+  at SS a cmd_data setup moves by about 100 ps over the table.
+* Every arc counts from an ideal edge at clk_core or clk_ring. The clock pins
+  carry their earliest and latest insertion as clock tree paths. OpenSTA
+  takes these out of the arcs when the clocks are ideal, so the chip times
+  the tile with propagated clocks.
+* rst_core_n and rst_ring_n have no arcs, because the tile bounds them by a
+  path delay only, and test_mode and scan_en none, because mode func holds
+  them.
+
+OpenSTA (3.1.0, as in the installed OpenROAD) parses the Liberty
+``generated_clock`` group of a cell and ignores it without a warning, and a
+Liberty cell has no other way to define a clock inside it. The ports on
+clk_half and clk_quarter (every cmd_* and sample_* port, and the scan ports
+of chains 11 to 14) are therefore related to clk_core. Their arcs count from
+the clk_core edge on which the divided clock rises and include the divider.
+The timer then takes every clk_core edge as a launch or capture edge, so the
+chip gives the ratio of its own clocks, which are in phase with the tile's,
+as multicycle paths through the tile's pins:
+
+===========================  ===============  ====================  ====================
+tile pins                    chip clock       setup                 hold
+===========================  ===============  ====================  ====================
+cmd_valid, cmd_data,         as clk_quarter   ``4 -setup -end``     ``3 -hold -end``
+cmd_start
+cmd_ready                    as clk_quarter   ``4 -setup -start``   ``3 -hold -start``
+sample_data, sample_valid    as clk_half      ``2 -setup -start``   ``1 -hold -start``
+===========================  ===============  ====================  ====================
+
+With these, a wrapper around the SS model with one flop on each side timed
+the command inputs over 4 ns, cmd_ready over 4 ns and the streams over 2 ns,
+and each hold on the launching edge.
+
+Model check
+~~~~~~~~~~~
+
+``make own-timing-model`` reads each pair of libraries as the chip would, as
+one ``wfm_tile`` instance in a wrapper with the BUFx2 on every input and
+5 fF on every output. It compares the model with flat timing of the final
+netlist, the views' SPEF and the func SDC at the same corner, for a sample of
+ports on each interface. It compares the setup and hold requirement of every
+input against its clock edge, and the latest and earliest output after the
 launching clock edge. Every figure counts from the external launch at the
 driver's input, so the port budgets drop out and both sides carry the same
-BUFx2. The tolerance is 10 ps at both corners. Three differences are not
+BUFx2. The tolerance is 10 ps at both corners. These differences are not
 faults of the model:
 
-* The model is written without a driving cell, so its input arcs are scalars,
-  while flat timing carries the BUFx2's slew into the first stage (up to
-  5.5 ps on the first clk_ring stage, 3.8 ps on the clk_core root buffer and
-  3 ps on a single-load data pin at SS).
-* The wrapper's BUFx2 drives the pin capacitance as one lumped load (at most
-  2 ps, result_in_valid at 15.3 fF).
+* The model counts from an ideal clock edge, while flat timing carries the
+  BUFx2's slew into the first clock stage.
+* The wrapper's BUFx2 drives each pin's capacitance as one lumped load,
+  where flat timing drives the wire behind the pin.
 * 5 fF lies between two table indices, where interpolation adds under 0.5 ps.
 
-An input arc can therefore be off by up to 7.5 ps and an output by up to
-6 ps, which leaves 2.5 ps of margin. The largest difference seen on an arc
-that the model describes correctly was 5.0 ps (ring_out_data[7] max at FF,
-R18). On R22's database the check fails at both corners, worst +85.8 ps
-at SS (result_out_data[255] min) and +43.3 ps at FF, and 64 of the sampled
-arcs are missing at each corner.
+On R22's database the check fails only on the ring:
+
+=====================  =====================  =======================
+figure                 SS                     FF
+=====================  =====================  =======================
+worst difference       -13.7 ps, ring_in      -11.6 ps, ring_in
+                       setup                  setup
+ring_out, earliest     +13.0 ps               +11.1 ps
+other interfaces       within 5.5 ps          within 2.4 ps
+sampled arcs missing   0                      0
+=====================  =====================  =======================
+
+The cause is the clk_ring pin. Its net is 25.1 fF of wire from the west
+edge to the ring clock mux at the south centre, and a Liberty pin carries
+only a capacitance. At SS the BUFx2 takes 65.6 ps into that capacitance as
+one load, against 90.9 ps into the wire in flat timing, which then adds no
+wire delay, while the model holds the wire's 38 ps from an ideal edge. The
+model's ring clock therefore arrives 7 ps (latest) to 13 ps (earliest) after
+flat timing's. With a BUFx16f on clk_ring in both the wrapper and the flat
+constraints, the ring figures agree within 4.5 ps at SS and 2.9 ps at FF. A
+chip that drives clk_ring from a clock buffer can use the model for the ring;
+with a weaker driver it times the ring flat from wfm_tile.v, the SPEF of the
+corner and wfm_tile_func.sdc. A buffer at the clk_ring pin, as clk_core has
+its root buffer at its pin, should remove the difference. It has not been
+tried.
+
+R22's first views came from ``write_timing_model``. They had no arcs for the
+ports on the divided clocks (64 sampled arcs missing at each corner), left
+out the derates and gave one clock-to-output table for max and min, and
+missed by +85.8 ps at SS (result_out_data[255] earliest) and +43.3 ps at FF.
 
 What was not checked
 --------------------
@@ -262,7 +335,10 @@ What was not checked
   not timed.
 * The timing model check compares a sample of ports (one command bit per
   engine, both ends of every stream channel, every 64th result bit and each
-  single-bit port), not every port.
+  single-bit port), not every port, and drives every input with the BUFx2 of
+  the constraints. Another driver was tried only on clk_ring.
+* The multicycle paths for the divided-clock ports were tried on a small
+  wrapper only, not in a chip run.
 * R22 left 9 scan_out ports without an output buffer (signoff/pending).
 * R22 left one short between VDD and a signal on M3, which fails lvs, and
   five other router markers (signoff/pending).

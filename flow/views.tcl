@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # One session a corner or mode (VIEW_PASS), so that each timing model and SPEF
 # carries the delays of its own corner:
-#   SS     abstract LEF, SPEF, Liberty model and the func SDC
-#   FF     SPEF and Liberty model
+#   SS     abstract LEF, SPEF, max and min Liberty models and the func SDC
+#   FF     SPEF, max and min Liberty models
 #   shift  the shift SDC, on the SS parasitics
 source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
@@ -31,14 +31,16 @@ read_spef -corner $corner $views/wfm_tile_$corner.spef
 set ::clock_tree_built 1
 
 # TIMING MODEL
-# The model is written from an SDC without the ports' driving cell, which
-# write_timing_model would count into every arc, so that the chip times its
-# own drivers once.
+# The models are measured on the func SDC without the ports' driving cell,
+# which would count into every arc, so that the chip times its own drivers
+# once. flow/timing_model.tcl writes them, because write_timing_model leaves
+# out the ports on the divided clocks and the derates and gives one
+# clock-to-output table for max and min.
 if {$pass ne "shift"} {
   set ::timing_model 1
   read_sdc constraints/wfm_tile_func.sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name wfm_tile_$corner -cell_name wfm_tile $views/wfm_tile_$corner.lib
+  source flow/timing_model.tcl
   unset ::timing_model
 }
 

@@ -69,13 +69,13 @@ $(FLOW_DIR)/6_final.gds: $(STAMPS)/stream.sha256
 	  -r flow/stream.py 2>&1 | tee $(LOGS)/6_stream.log
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SPEF and Liberty at SS and FF, and the SDC of
+# GDS, abstract LEF, netlist, SPEF and Liberty (max and min) at SS and FF, and the SDC of
 # each mode, in build/flow/views.
 VIEWS := $(FLOW_DIR)/views
 
 views: $(VIEWS)/wfm_tile.gds
 
-$(VIEWS)/wfm_tile.gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb flow/views.tcl $(BACKEND_SCRIPTS)
+$(VIEWS)/wfm_tile.gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb flow/views.tcl flow/timing_model.tcl $(BACKEND_SCRIPTS)
 	@mkdir -p $(LOGS) $(VIEWS)
 	for pass in SS FF shift; do \
 	  VIEW_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$pass.log; \

@@ -127,11 +127,11 @@ own-checks-negative:
 	@rm -rf $(OWN_CASES_DIR)
 	@mkdir -p $(OWN_CASES_DIR)
 	@$(MAKE) --no-print-directory -k own-negative-clocks own-negative-slvt own-negative-four-state own-negative-scan \
-	  own-negative-clock-phase own-negative-timing-model \
+	  own-negative-clock-phase own-negative-timing-model own-negative-timing-model-min \
 	  2>&1 | tee $(OWN_CASES_DIR)/negative.log || true
 	@echo "OWN CHECKS ON BAD INPUTS"
 	@grep -E '^(PASS|FAIL) negative ' $(OWN_CASES_DIR)/negative.log || true
-	@[ $$(grep -cE '^PASS negative ' $(OWN_CASES_DIR)/negative.log) -eq 8 ]
+	@[ $$(grep -cE '^PASS negative ' $(OWN_CASES_DIR)/negative.log) -eq 9 ]
 
 own-negative-clocks:
 	@for case in $(OWN_CLOCK_CASES); do \

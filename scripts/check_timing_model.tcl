@@ -41,17 +41,24 @@ foreach lib [liberty_files $corner {LVT RVT SLVT} [expr {$view eq "flat"}]] {
 }
 
 # DESIGN
-# The model is read as the chip would read it: one instance in a wrapper,
-# the clocks on its clock pins, and each input driven by the BUFx2 and each
-# output loaded with the 5 fF of the tile's constraints. The wrapper sets no
-# derate, so that every figure is the model's own.
+# The model is read as the chip would read it: its max library (MODEL) and
+# min library (MODEL_MIN), one instance in a wrapper, the clocks on its clock
+# pins, and each input driven by the BUFx2 and each output loaded with the
+# 5 fF of the tile's constraints. The wrapper sets no derate, so that every
+# figure is the model's own.
 if {$view eq "model"} {
   set model $::env(MODEL)
+  set model_min $::env(MODEL_MIN)
   require_file $model
-  read_liberty -corner $corner $model
+  require_file $model_min
+  read_liberty -corner $corner -max $model
   set cell [get_lib_cells -quiet */wfm_tile]
   if {[llength $cell] != 1} {
     error "$model holds no single cell wfm_tile"
+  }
+  read_liberty -corner $corner -min $model_min
+  if {[llength [get_lib_cells -quiet */wfm_tile]] != 2} {
+    error "$model_min holds no single cell wfm_tile"
   }
 
   set names {}
@@ -98,7 +105,7 @@ if {$view eq "model"} {
   set_input_delay 0 -clock clk_ring -add_delay $data_inputs
   set_output_delay 0 -clock clk_core [all_outputs]
   set_output_delay 0 -clock clk_ring -add_delay [all_outputs]
-  set source $model
+  set source "$model $model_min"
 } elseif {$view eq "flat"} {
   set netlist $::env(NETLIST)
   set spef $::env(SPEF)

@@ -5,11 +5,10 @@ import re
 import sys
 
 # Picoseconds, at both corners. Flat timing drives every port through the
-# BUFx2 of the constraints, while the model's arcs are taken at an ideal edge.
-# The BUFx2's slew slows the first clock stage by up to 5.5 ps and the first
-# data stage by up to 3 ps at SS, which move an input arc in opposite
-# directions. The lumped pin load adds up to 2 ps and the interpolation of the
-# load tables under 0.5 ps.
+# BUFx2 of the constraints, while the model's arcs count from an ideal clock
+# edge and the wrapper's BUFx2 drives each pin as one lumped load. Where the
+# wire behind a pin is short, both move an arc by a few ps (5.5 ps at most on
+# R22 at SS), and the interpolation of the tables adds under 0.5 ps.
 TOLERANCE = 10.0
 INTERFACES = ["commands", "streams", "result_in", "result_out", "div_sync", "ring"]
 CHECKS = ["setup", "hold", "max", "min"]
