@@ -80,6 +80,32 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 note "$moving cells new or resized, [llength [$block getInsts]] instances"
 
+# Markers of a router report, and the signal nets they name.
+proc marker_nets {path} {
+  set markers [open $path]
+  set count 0
+  set names {}
+  while {[gets $markers line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco route: marker net $name not found"
+      }
+      if {![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  close $markers
+  return [list $count [lsort -unique $names]]
+}
+
 # NETS TO ROUTE AGAIN
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -105,26 +131,10 @@ if {$pass eq "route"} {
       dict set nets [$net getName] hold
     }
   }
-  set markers [open $flow_dir/reports/6_2_route_drc.rpt]
-  set marker_count 0
-  while {[gets $markers line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr marker_count
-    }
-    foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco route: marker net $name not found"
-      }
-      if {![$net isSpecial]} {
-        dict set nets [$net getName] marker
-      }
-    }
+  lassign [marker_nets $flow_dir/reports/6_2_route_drc.rpt] marker_count marker_list
+  foreach name $marker_list {
+    dict set nets $name marker
   }
-  close $markers
   note "$marker_count router markers before"
 }
 note "[dict size $nets] nets to route again"
@@ -155,46 +165,61 @@ if {$pass ne "route"} {
 # DETAILED ROUTE
 # The router can stop on a pin without an access point on a net that was
 # not touched (DRT-1231). That net's wires go too, and routing starts again.
+# The router changes only the nets without wires, so a marker between a
+# rerouted net and one that kept its wires can stay through every iteration
+# (240 markers after ten in a build of 483134d). The nets of the markers that
+# are left lose their wires, and routing runs again while the count falls.
+set drc $flow_dir/reports/6_eco_route_drc.rpt
 set attempts 0
+set round 1
+set left -1
 while 1 {
   incr attempts
   # The error names no pin, so the router's messages are kept in a file.
   set messages $flow_dir/reports/6_eco_route_attempt_$attempts.txt
   utl::teeFileBegin $messages
-  set failed [catch {detailed_route -output_drc $flow_dir/reports/6_eco_route_drc.rpt -droute_end_iter 10 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc -droute_end_iter 8 -verbose 1} message]
   utl::teeFileEnd
-  if {!$failed} {
+  if {$failed} {
+    set file [open $messages]
+    set text [read $file]
+    close $file
+    if {$attempts >= 8 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text whole inst_name term]} {
+      error "eco route: detailed route stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco route: no instance $inst_name after DRT-1231"
+    }
+    set net [[$inst findITerm $term] getNet]
+    note "no access point on $inst_name/$term, net [$net getName] routed again"
+    destroy_wire $net
+    continue
+  }
+
+  set previous $left
+  lassign [marker_nets $drc] left marker_list
+  note "round $round: $left router markers after"
+  if {$left == 0 || $round >= 4 || ($previous >= 0 && $left >= $previous) || ![llength $marker_list]} {
     break
   }
-  set file [open $messages]
-  set text [read $file]
-  close $file
-  if {$attempts >= 5 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text whole inst_name term]} {
-    error "eco route: detailed route stopped: $message"
+  foreach name $marker_list {
+    destroy_wire [$block findNet $name]
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco route: no instance $inst_name after DRT-1231"
-  }
-  set net [[$inst findITerm $term] getNet]
-  note "no access point on $inst_name/$term, net [$net getName] routed again"
-  destroy_wire $net
+  note "round $round: [llength $marker_list] marker nets routed again"
+  incr round
 }
 
-set left 0
-if {[file exists $flow_dir/reports/6_eco_route_drc.rpt]} {
-  set left [llength [regexp -all -inline {violation type} [exec cat $flow_dir/reports/6_eco_route_drc.rpt]]]
-}
 set open 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
     incr open
   }
 }
-note "$left router markers after, $open signal nets without wires"
+note "$left router markers left, $open signal nets without wires"
 close $report
 if {$open > 0} {
   error "eco route: $open signal nets have no wires"
