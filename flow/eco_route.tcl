@@ -5,9 +5,11 @@
 # other mode's constraints stopped the timer with a crash.
 #   ECO_ROUTE_PASS=hold        6_eco_setup.odb     -> 6_eco_hold_func.odb  hold at FF in func
 #   ECO_ROUTE_PASS=hold_shift  6_eco_hold_func.odb -> 6_eco_hold.odb       hold at FF in shift
-#   ECO_ROUTE_PASS=route       6_eco_hold.odb      -> 6_eco.odb            electrical repair at SS,
+#   ECO_ROUTE_PASS=route       6_eco_hold.odb      -> 6_eco_routed.odb     electrical repair at SS,
 #                              then every changed net and every net of the router's
 #                              markers routed again
+#   ECO_ROUTE_PASS=markers     6_eco_routed.odb    -> 6_eco.odb            the nets of the markers
+#                              left routed again, in a session of their own
 # The global router runs incrementally around each repair, so that every new
 # net gets guides for the detailed router. Only new and resized cells move in
 # legalization, and the nets that keep their wires are not routed again.
@@ -19,7 +21,8 @@ set pass $::env(ECO_ROUTE_PASS)
 set passes {
   hold       {FF func  6_eco_setup.odb     6_eco_hold.spef  6_eco_hold_func.odb}
   hold_shift {FF shift 6_eco_hold_func.odb 6_eco_hold.spef  6_eco_hold.odb}
-  route      {SS func  6_eco_hold.odb      6_eco_setup.spef 6_eco.odb}
+  route      {SS func  6_eco_hold.odb      6_eco_setup.spef 6_eco_routed.odb}
+  markers    {SS func  6_eco_routed.odb    {}               6_eco.odb}
 }
 if {![dict exists $passes $pass]} {
   error "eco route: unknown pass '$pass'"
@@ -30,8 +33,10 @@ read_kit $corner
 read_db $flow_dir/$input
 set block [ord::get_db_block]
 source $rc_script
-read_spef -corner $corner $flow_dir/$parasitics
-read_constraints $mode
+if {$pass ne "markers"} {
+  read_spef -corner $corner $flow_dir/$parasitics
+  read_constraints $mode
+}
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
@@ -48,37 +53,39 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-global_route -start_incremental
-if {$pass eq "route"} {
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10 -cap_margin 10
-  read_constraints $mode
-  note [format "setup in func at SS after electrical repair %.1f ps" [worst_slack -max]]
-} else {
-  note [format "hold in %s at FF before %.1f ps" $mode [worst_slack -min]]
-  repair_timing -hold -hold_margin 5
-  note [format "hold in %s at FF after %.1f ps" $mode [worst_slack -min]]
-}
-
-set moving 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+if {$pass ne "markers"} {
+  global_route -start_incremental
+  if {$pass eq "route"} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    read_constraints $mode
+    note [format "setup in func at SS after electrical repair %.1f ps" [worst_slack -max]]
   } else {
-    incr moving
+    note [format "hold in %s at FF before %.1f ps" $mode [worst_slack -min]]
+    repair_timing -hold -hold_margin 5
+    note [format "hold in %s at FF after %.1f ps" $mode [worst_slack -min]]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+
+  set moving 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      incr moving
+    }
   }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  note "$moving cells new or resized, [llength [$block getInsts]] instances"
 }
-global_route -end_incremental
-note "$moving cells new or resized, [llength [$block getInsts]] instances"
 
 # Markers of a router report, and the signal nets they name.
 proc marker_nets {path} {
@@ -137,6 +144,24 @@ if {$pass eq "route"} {
   }
   note "$marker_count router markers before"
 }
+# The markers pass routes again every signal net of the markers that the
+# route pass left. The router changes only nets without wires, so a marker
+# between a rerouted net and one that kept its wires stays through all its
+# iterations: 240 markers after ten in a build of 483134d, and the same 240
+# when the marker nets were routed again in the same session. From a new
+# session the same nets routed clean.
+if {$pass eq "markers"} {
+  lassign [marker_nets $flow_dir/reports/6_eco_route_drc.rpt] marker_count marker_list
+  foreach name $marker_list {
+    dict set nets $name marker
+  }
+  note "$marker_count router markers before"
+  if {!$marker_count} {
+    close $report
+    write_db $flow_dir/$output
+    exit
+  }
+}
 note "[dict size $nets] nets to route again"
 
 proc destroy_wire {net} {
@@ -156,7 +181,7 @@ foreach name [dict keys $nets] {
 if {$unguided} {
   error "eco route: $unguided nets to route have no guides"
 }
-if {$pass ne "route"} {
+if {$pass eq "hold" || $pass eq "hold_shift"} {
   close $report
   write_db $flow_dir/$output
   exit
@@ -165,53 +190,36 @@ if {$pass ne "route"} {
 # DETAILED ROUTE
 # The router can stop on a pin without an access point on a net that was
 # not touched (DRT-1231). That net's wires go too, and routing starts again.
-# The router changes only the nets without wires, so a marker between a
-# rerouted net and one that kept its wires can stay through every iteration
-# (240 markers after ten in a build of 483134d). The nets of the markers that
-# are left lose their wires, and routing runs again while the count falls.
-set drc $flow_dir/reports/6_eco_route_drc.rpt
+set drc $flow_dir/reports/6_eco_${pass}_drc.rpt
 set attempts 0
-set round 1
-set left -1
 while 1 {
   incr attempts
   # The error names no pin, so the router's messages are kept in a file.
-  set messages $flow_dir/reports/6_eco_route_attempt_$attempts.txt
+  set messages $flow_dir/reports/6_eco_${pass}_attempt_$attempts.txt
   utl::teeFileBegin $messages
   set failed [catch {detailed_route -output_drc $drc -droute_end_iter 8 -verbose 1} message]
   utl::teeFileEnd
-  if {$failed} {
-    set file [open $messages]
-    set text [read $file]
-    close $file
-    if {$attempts >= 8 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text whole inst_name term]} {
-      error "eco route: detailed route stopped: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco route: no instance $inst_name after DRT-1231"
-    }
-    set net [[$inst findITerm $term] getNet]
-    note "no access point on $inst_name/$term, net [$net getName] routed again"
-    destroy_wire $net
-    continue
-  }
-
-  set previous $left
-  lassign [marker_nets $drc] left marker_list
-  note "round $round: $left router markers after"
-  if {$left == 0 || $round >= 4 || ($previous >= 0 && $left >= $previous) || ![llength $marker_list]} {
+  if {!$failed} {
     break
   }
-  foreach name $marker_list {
-    destroy_wire [$block findNet $name]
+  set file [open $messages]
+  set text [read $file]
+  close $file
+  if {$attempts >= 8 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text whole inst_name term]} {
+    error "eco route: detailed route stopped: $message"
   }
-  note "round $round: [llength $marker_list] marker nets routed again"
-  incr round
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco route: no instance $inst_name after DRT-1231"
+  }
+  set net [[$inst findITerm $term] getNet]
+  note "no access point on $inst_name/$term, net [$net getName] routed again"
+  destroy_wire $net
 }
+set left [lindex [marker_nets $drc] 0]
 
 set open 0
 foreach net [$block getNets] {

@@ -48,7 +48,7 @@ $(FLOW_DIR)/6_eco.odb: $(STAMPS)/eco.sha256
 	ECO_PASS=setup timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_setup.log
 	timeout $(TIMEOUT) $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/6_eco_apply.log
 	ECO_PASS=hold timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_hold.log
-	for pass in hold hold_shift route; do \
+	for pass in hold hold_shift route markers; do \
 	  ECO_ROUTE_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/6_eco_route_$$pass.log; \
 	done
 
