@@ -293,7 +293,10 @@ faults of the model:
   where flat timing drives the wire behind the pin.
 * 5 fF lies between two table indices, where interpolation adds under 0.5 ps.
 
-On R22's database the check fails only on the ring:
+On R25's database the check passes at both corners: the worst difference
+is -7.9 ps at SS and -8.5 ps at FF, both on the setup of ring_in_data[7],
+over 102 sampled arcs with none missing. On R22's database it failed only
+on the ring:
 
 =====================  =====================  =======================
 figure                 SS                     FF
@@ -339,6 +342,5 @@ What was not checked
   the constraints. Another driver was tried only on clk_ring.
 * The multicycle paths for the divided-clock ports were tried on a small
   wrapper only, not in a chip run.
-* R22 left 9 scan_out ports without an output buffer (signoff/pending).
-* R22 left one short between VDD and a signal on M3, which fails lvs, and
-  five other router markers (signoff/pending).
+* R25 left hold in mode shift at FF 1.7 ps short on 50 paths and 7 pins
+  over the slew limit at SS (signoff/pending).

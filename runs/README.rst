@@ -242,6 +242,36 @@ run follows the table.
      - 6 router markers, lvs short
      -
      -
+   * - R23 faster clock tree, stopped at global route
+     - 80d6871 from the placement of 483134d
+     - first global-route repair, stopped (clk_core spread 118.6 ps)
+     - -49.5 (global routes)
+     - -288.4
+     - -53.7 SS
+     - 0
+     -
+     - 50,299 at that step
+     - 8,920.3
+   * - R24 flow of 483134d and sign-off, Vt-swap ECO
+     - 483134d, clean clone
+     - sign-off, SIGNOFF FAIL (lvs on its stale row; routing, slack, electrical open)
+     - +1.9
+     - 0
+     - -2.3 FF, -9.1 FF in shift
+     - 0
+     - DRC and LVS pass; 3 router markers
+     - 55,905
+     - 9,498.7
+   * - R25 R24's routes through the ECO reroute and sign-off
+     - 921157c and 4102bcb from R24's routed database, one pass by hand
+     - sign-off, SIGNOFF FAIL (slack, electrical)
+     - +1.9
+     - 0
+     - +4.8 FF, -1.7 FF in shift
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 56,153 (15,534 buffers)
+     - 9,523.9
 
 The release run of R22 read the pending list of 3d22c0c, so ir and clocks
 failed there on their stale rows as in R22 itself; with --release every
