@@ -3,8 +3,11 @@
 #   ECO_PASS=setup        6_route.odb -> 6_eco_swaps.txt, SS parasitics  Vt swaps chosen
 #   flow/eco_apply.tcl    6_route.odb -> 6_eco_setup.odb  the swaps made
 #   ECO_PASS=hold         6_eco_setup.odb -> FF parasitics  hold at FF reported
-#   flow/eco_route.tcl    6_eco_setup.odb -> 6_eco.odb  hold and electrical repair,
-#                         changed and marker nets routed again
+#   flow/eco_route.tcl    6_eco_setup.odb -> 6_eco_first.odb  hold and electrical repair,
+#                         changed and marker nets routed again (first round)
+#   ECO_PASS=second       6_eco_first.odb -> parasitics of the first round's routes,
+#                         hold at FF reported
+#   flow/eco_route.tcl    6_eco_first.odb -> 6_eco.odb  the same repairs again (second round)
 #
 # Swapping a cell between the kit's LVT, RVT and SLVT flavours keeps its
 # outline and pins, so the swaps keep every wire. A session that extracts
@@ -19,7 +22,8 @@ file mkdir $flow_dir/reports
 set pass $::env(ECO_PASS)
 set passes {
   setup {SS 6_route.odb 6_eco_setup.odb}
-  hold  {FF 6_eco_setup.odb {}}
+  hold   {FF 6_eco_setup.odb {}}
+  second {FF 6_eco_first.odb {}}
 }
 if {![dict exists $passes $pass]} {
   error "eco: unknown pass '$pass'"
@@ -102,10 +106,11 @@ set side [expr {$pass eq "setup" ? "max" : "min"}]
 set worst [worst_slack -corner $corner -$side]
 puts [format "eco %s: worst %s slack at %s %.1f ps after the stage" $pass \
   [expr {$side eq "max" ? "setup" : "hold"}] $corner $worst]
-if {$pass eq "hold"} {
-  set report [open $flow_dir/reports/6_eco_hold_misses.rpt w]
-  puts $report "hold misses at $corner on the routed database, before the hold repair of flow/eco_route.tcl"
+if {$pass ne "setup"} {
+  set misses $flow_dir/reports/6_eco_${pass}_misses.rpt
+  set report [open $misses w]
+  puts $report "hold misses at $corner in func on $input, before the hold repair of flow/eco_route.tcl"
   close $report
   report_checks -path_delay min -corner $corner -group_path_count 50 -endpoint_path_count 1 \
-    -slack_max 0.0 -format end >> $flow_dir/reports/6_eco_hold_misses.rpt
+    -slack_max 0.0 -format end >> $misses
 }

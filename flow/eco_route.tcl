@@ -3,39 +3,59 @@
 # the parasitics that flow/eco.tcl extracted. None extracts, so the router's
 # patches stay. A session reads one mode only: after an edit, reading the
 # other mode's constraints stopped the timer with a crash.
-#   ECO_ROUTE_PASS=hold        6_eco_setup.odb     -> 6_eco_hold_func.odb  hold at FF in func
-#   ECO_ROUTE_PASS=hold_shift  6_eco_hold_func.odb -> 6_eco_hold.odb       hold at FF in shift
-#   ECO_ROUTE_PASS=route       6_eco_hold.odb      -> 6_eco_routed.odb     electrical repair at SS,
-#                              then every changed net and every net of the router's
-#                              markers routed again
-#   ECO_ROUTE_PASS=markers     6_eco_routed.odb    -> 6_eco.odb            the nets of the markers
-#                              left routed again, in a session of their own
+# First round, on the parasitics of the routed database:
+#   ECO_ROUTE_PASS=hold         6_eco_setup.odb      -> 6_eco_hold_func.odb   hold at FF in func
+#   ECO_ROUTE_PASS=hold_shift   6_eco_hold_func.odb  -> 6_eco_hold.odb        hold at FF in shift
+#   ECO_ROUTE_PASS=route        6_eco_hold.odb       -> 6_eco_routed.odb      electrical repair at SS,
+#                               then every changed net and every net of the router's
+#                               markers routed again
+#   ECO_ROUTE_PASS=markers      6_eco_routed.odb     -> 6_eco_first.odb       the nets of the markers
+#                               left routed again, in a session of their own
+# Second round, on the parasitics extracted again from the first round's
+# routes (ECO_PASS=second of flow/eco.tcl). The first round judges its new
+# nets on estimates, and routing them moves their neighbours: in run R25 three
+# long-wire buffers that the first round's electrical repair had judged on
+# estimates drove 393 ps of slew once routed. The second round repairs what
+# is left on routed parasitics, with a wider hold margin, and routes only the
+# nets that it changes:
+#   ECO_ROUTE_PASS=hold2        6_eco_first.odb      -> 6_eco2_hold_func.odb
+#   ECO_ROUTE_PASS=hold_shift2  6_eco2_hold_func.odb -> 6_eco2_hold.odb
+#   ECO_ROUTE_PASS=route2       6_eco2_hold.odb      -> 6_eco2_routed.odb
+#   ECO_ROUTE_PASS=markers2     6_eco2_routed.odb    -> 6_eco.odb
 # The global router runs incrementally around each repair, so that every new
 # net gets guides for the detailed router. Only new and resized cells move in
 # legalization, and the nets that keep their wires are not routed again.
 source flow/settings.tcl
+source flow/shift_gates.tcl
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
 set pass $::env(ECO_ROUTE_PASS)
+# pass: corner, mode, input, parasitics, output, the router report whose
+# markers are routed again, and the hold margin in ps.
 set passes {
-  hold       {FF func  6_eco_setup.odb     6_eco_hold.spef  6_eco_hold_func.odb}
-  hold_shift {FF shift 6_eco_hold_func.odb 6_eco_hold.spef  6_eco_hold.odb}
-  route      {SS func  6_eco_hold.odb      6_eco_setup.spef 6_eco_routed.odb}
-  markers    {SS func  6_eco_routed.odb    {}               6_eco.odb}
+  hold        {FF func  6_eco_setup.odb      6_eco_hold.spef   6_eco_hold_func.odb  {}                    5}
+  hold_shift  {FF shift 6_eco_hold_func.odb  6_eco_hold.spef   6_eco_hold.odb       {}                    5}
+  route       {SS func  6_eco_hold.odb       6_eco_setup.spef  6_eco_routed.odb     6_2_route_drc.rpt     {}}
+  markers     {SS func  6_eco_routed.odb     {}                6_eco_first.odb      6_eco_route_drc.rpt   {}}
+  hold2       {FF func  6_eco_first.odb      6_eco_second.spef 6_eco2_hold_func.odb {}                    10}
+  hold_shift2 {FF shift 6_eco2_hold_func.odb 6_eco_second.spef 6_eco2_hold.odb      {}                    10}
+  route2      {SS func  6_eco2_hold.odb      6_eco_second.spef 6_eco2_routed.odb    6_eco_markers_drc.rpt {}}
+  markers2    {SS func  6_eco2_routed.odb    {}                6_eco.odb            6_eco_route2_drc.rpt  {}}
 }
 if {![dict exists $passes $pass]} {
   error "eco route: unknown pass '$pass'"
 }
-lassign [dict get $passes $pass] corner mode input parasitics output
+lassign [dict get $passes $pass] corner mode input parasitics output marker_source hold_margin
+set kind [string trimright $pass 2]
 
 read_kit $corner
 read_db $flow_dir/$input
 set block [ord::get_db_block]
 source $rc_script
-if {$pass ne "markers"} {
+if {$kind ne "markers"} {
   read_spef -corner $corner $flow_dir/$parasitics
-  read_constraints $mode
+  read_mode $mode
 }
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -53,17 +73,20 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-if {$pass ne "markers"} {
+if {$kind ne "markers"} {
   global_route -start_incremental
-  if {$pass eq "route"} {
+  if {$kind eq "route"} {
+    note [format "setup in func at SS before electrical repair %.1f ps" [worst_slack -max]]
+    report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/6_eco_${pass}_electrical_before.rpt
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
-    read_constraints $mode
+    read_mode $mode
+    report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/6_eco_${pass}_electrical_after.rpt
     note [format "setup in func at SS after electrical repair %.1f ps" [worst_slack -max]]
   } else {
     note [format "hold in %s at FF before %.1f ps" $mode [worst_slack -min]]
-    repair_timing -hold -hold_margin 5
-    note [format "hold in %s at FF after %.1f ps" $mode [worst_slack -min]]
+    repair_timing -hold -hold_margin $hold_margin
+    note [format "hold in %s at FF after %.1f ps (margin %d ps)" $mode [worst_slack -min] $hold_margin]
   }
 
   set moving 0
@@ -131,14 +154,14 @@ foreach inst [$block getInsts] {
 
 # In the route pass, every net left without wires by the hold passes and every
 # signal net named in a marker of the router's last iteration.
-if {$pass eq "route"} {
+if {$kind eq "route"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" &&
         [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       dict set nets [$net getName] hold
     }
   }
-  lassign [marker_nets $flow_dir/reports/6_2_route_drc.rpt] marker_count marker_list
+  lassign [marker_nets $flow_dir/reports/$marker_source] marker_count marker_list
   foreach name $marker_list {
     dict set nets $name marker
   }
@@ -150,13 +173,16 @@ if {$pass eq "route"} {
 # iterations: 240 markers after ten in a build of 483134d, and the same 240
 # when the marker nets were routed again in the same session. From a new
 # session the same nets routed clean.
-if {$pass eq "markers"} {
-  lassign [marker_nets $flow_dir/reports/6_eco_route_drc.rpt] marker_count marker_list
+# With no markers left, the route pass's report stands for this pass's, so
+# that the next round reads the markers of the database that it starts from.
+if {$kind eq "markers"} {
+  lassign [marker_nets $flow_dir/reports/$marker_source] marker_count marker_list
   foreach name $marker_list {
     dict set nets $name marker
   }
   note "$marker_count router markers before"
   if {!$marker_count} {
+    file copy -force $flow_dir/reports/$marker_source $flow_dir/reports/6_eco_${pass}_drc.rpt
     close $report
     write_db $flow_dir/$output
     exit
@@ -181,7 +207,7 @@ foreach name [dict keys $nets] {
 if {$unguided} {
   error "eco route: $unguided nets to route have no guides"
 }
-if {$pass eq "hold" || $pass eq "hold_shift"} {
+if {$kind eq "hold" || $kind eq "hold_shift"} {
   close $report
   write_db $flow_dir/$output
   exit

@@ -13,6 +13,7 @@
 # The global routes are kept in each database, so a later pass estimates its
 # parasitics from them and reroutes only the nets that its repair changes.
 source flow/settings.tcl
+source flow/shift_gates.tcl
 source flow/report.tcl
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
@@ -42,7 +43,7 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 # The router and the parasitic estimate find the clock nets from the
 # constraints, so they are read before either, and again once the estimate
 # is in place.
-read_constraints $mode
+read_mode $mode
 
 # One repair step: the nets that repair and legalisation change are routed
 # again (incremental global route), so that the other routes, which the
@@ -53,7 +54,7 @@ proc repair_step {mode name body} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $::flow_dir/reports/6_1_congestion_$name.rpt
   estimate_parasitics -global_routing
-  read_constraints $mode
+  read_mode $mode
   stage_report 6_1_$name
 }
 
@@ -71,7 +72,7 @@ switch $pass {
       error "global route: $message"
     }
     estimate_parasitics -global_routing
-    read_constraints $mode
+    read_mode $mode
     stage_report 6_1_grt_before_repair
 
     # REPAIR AT SS
@@ -97,7 +98,7 @@ switch $pass {
     # the tree's estimate (run R16), and mode shift times the ring data and
     # the reset synchronizers, which func leaves to their crossings.
     estimate_parasitics -global_routing
-    read_constraints $mode
+    read_mode $mode
     stage_report 6_1_${pass}_before
     set margin [expr {$corner eq "FF" ? 10 : 5}]
     if {[worst_slack -min] < $margin} {
@@ -118,7 +119,7 @@ switch $pass {
     # electrical repair on that pass's database mended all of them with 51
     # buffers.
     estimate_parasitics -global_routing
-    read_constraints $mode
+    read_mode $mode
     stage_report 6_1_slow_final_before
     repair_step $mode slow_final {
       repair_electrical $::mode
@@ -132,7 +133,7 @@ switch $pass {
     # small margin for detailed routing (6 ps of hold at SS in run R16), so
     # that the slow corner loses as little as it can.
     estimate_parasitics -global_routing
-    read_constraints $mode
+    read_mode $mode
     stage_report 6_1_fast_final_before
     if {[worst_slack -min] < 0.0} {
       repair_step $mode fast_final {
@@ -153,7 +154,7 @@ switch $pass {
     }
 
     estimate_parasitics -global_routing
-    read_constraints $mode
+    read_mode $mode
     stage_report 6_1_grt
   }
   detail {
