@@ -4,7 +4,9 @@
 # patches stay. A session reads one mode only: after an edit, reading the
 # other mode's constraints stopped the timer with a crash.
 # First round, on the parasitics of the routed database:
-#   ECO_ROUTE_PASS=hold         6_eco_setup.odb      -> 6_eco_hold_func.odb   hold at FF in func
+#   ECO_ROUTE_PASS=legs         6_eco_setup.odb      -> 6_eco_legs.odb        the clock muxes' test
+#                               legs balanced at SS in shift (flow/eco_legs.tcl)
+#   ECO_ROUTE_PASS=hold         6_eco_legs.odb       -> 6_eco_hold_func.odb   hold at FF in func
 #   ECO_ROUTE_PASS=hold_shift   6_eco_hold_func.odb  -> 6_eco_hold.odb        hold at FF in shift
 #   ECO_ROUTE_PASS=route        6_eco_hold.odb       -> 6_eco_routed.odb      electrical repair at SS,
 #                               then every changed net and every net of the router's
@@ -16,8 +18,11 @@
 # nets on estimates, and routing them moves their neighbours: in run R25 three
 # long-wire buffers that the first round's electrical repair had judged on
 # estimates drove 393 ps of slew once routed. The second round repairs what
-# is left on routed parasitics, with a wider hold margin, and routes only the
-# nets that it changes:
+# is left on routed parasitics, with the same margins, and routes only the
+# nets that it changes. (A hold margin of 10 ps here took 392 more hold
+# buffers on R25's database, for misses that the first round's margin of
+# 5 ps already covers: the flow read func hold at FF +5.0 ps on its routes
+# and sign-off +4.8.)
 #   ECO_ROUTE_PASS=hold2        6_eco_first.odb      -> 6_eco2_hold_func.odb
 #   ECO_ROUTE_PASS=hold_shift2  6_eco2_hold_func.odb -> 6_eco2_hold.odb
 #   ECO_ROUTE_PASS=route2       6_eco2_hold.odb      -> 6_eco2_routed.odb
@@ -27,6 +32,7 @@
 # legalization, and the nets that keep their wires are not routed again.
 source flow/settings.tcl
 source flow/shift_gates.tcl
+source flow/eco_legs.tcl
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
@@ -34,12 +40,13 @@ set pass $::env(ECO_ROUTE_PASS)
 # pass: corner, mode, input, parasitics, output, the router report whose
 # markers are routed again, and the hold margin in ps.
 set passes {
-  hold        {FF func  6_eco_setup.odb      6_eco_hold.spef   6_eco_hold_func.odb  {}                    5}
+  legs        {SS shift 6_eco_setup.odb      6_eco_setup.spef  6_eco_legs.odb       {}                    {}}
+  hold        {FF func  6_eco_legs.odb       6_eco_hold.spef   6_eco_hold_func.odb  {}                    5}
   hold_shift  {FF shift 6_eco_hold_func.odb  6_eco_hold.spef   6_eco_hold.odb       {}                    5}
   route       {SS func  6_eco_hold.odb       6_eco_setup.spef  6_eco_routed.odb     6_2_route_drc.rpt     {}}
   markers     {SS func  6_eco_routed.odb     {}                6_eco_first.odb      6_eco_route_drc.rpt   {}}
-  hold2       {FF func  6_eco_first.odb      6_eco_second.spef 6_eco2_hold_func.odb {}                    10}
-  hold_shift2 {FF shift 6_eco2_hold_func.odb 6_eco_second.spef 6_eco2_hold.odb      {}                    10}
+  hold2       {FF func  6_eco_first.odb      6_eco_second.spef 6_eco2_hold_func.odb {}                    5}
+  hold_shift2 {FF shift 6_eco2_hold_func.odb 6_eco_second.spef 6_eco2_hold.odb      {}                    5}
   route2      {SS func  6_eco2_hold.odb      6_eco_second.spef 6_eco2_routed.odb    6_eco_markers_drc.rpt {}}
   markers2    {SS func  6_eco2_routed.odb    {}                6_eco.odb            6_eco_route2_drc.rpt  {}}
 }
@@ -73,9 +80,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+set leg_nets {}
 if {$kind ne "markers"} {
   global_route -start_incremental
-  if {$kind eq "route"} {
+  if {$kind eq "legs"} {
+    set leg_nets [balance_test_legs]
+  } elseif {$kind eq "route"} {
     note [format "setup in func at SS before electrical repair %.1f ps" [worst_slack -max]]
     report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/6_eco_${pass}_electrical_before.rpt
     unset_case_analysis [get_ports test_mode]
@@ -151,6 +161,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $leg_nets {
+  dict set nets $name legs
+}
 
 # In the route pass, every net left without wires by the hold passes and every
 # signal net named in a marker of the router's last iteration.
@@ -207,7 +220,7 @@ foreach name [dict keys $nets] {
 if {$unguided} {
   error "eco route: $unguided nets to route have no guides"
 }
-if {$kind eq "hold" || $kind eq "hold_shift"} {
+if {$kind in {legs hold hold_shift}} {
   close $report
   write_db $flow_dir/$output
   exit

@@ -2,7 +2,7 @@
 BACKEND_SCRIPTS := flow/report.tcl $(SETTINGS) $(LIBERTY) $(CONSTRAINTS)
 CTS_INPUTS := flow/cts.tcl flow/cts_repair.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl flow/shift_gates.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/5_cts.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/shift_gates.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_legs.tcl flow/shift_gates.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
 FINISH_INPUTS := flow/finish.tcl flow/final_report.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb
 STREAM_INPUTS := flow/stream.py $(FLOW_DIR)/6_final.def
 
@@ -48,7 +48,7 @@ $(FLOW_DIR)/6_eco.odb: $(STAMPS)/eco.sha256
 	ECO_PASS=setup timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_setup.log
 	timeout $(TIMEOUT) $(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/6_eco_apply.log
 	ECO_PASS=hold timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_hold.log
-	for pass in hold hold_shift route markers; do \
+	for pass in legs hold hold_shift route markers; do \
 	  ECO_ROUTE_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/6_eco_route_$$pass.log; \
 	done
 	ECO_PASS=second timeout $(TIMEOUT) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco_second.log
