@@ -54,6 +54,10 @@ signoff_clean() {
 # FUNCTION
 step function signoff_clean "$ci_dir/function" --only lock,design,bench,coverage,mutants
 
+# PROOF FOR THE SURVIVING MUTANT
+step mutant_proof bash tests/mutant_proof/run.sh 1 "$ci_dir/mutant_proof_1"
+must_fail mutant_proof_stuck_at_0 "MUTANT PROOF FAIL" bash tests/mutant_proof/run.sh "$(cat tests/cases/mutant_proof_stuck_at_0.args)" "$ci_dir/mutant_proof_0"
+
 # REFERENCE MODEL AND CLOCK PHASE
 step model python3 model/wfm_model.py check
 must_fail model_plain_rotation "CHECK FAIL" python3 model/wfm_model.py check --policies rotation
