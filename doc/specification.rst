@@ -462,6 +462,16 @@ the register, so that no long wire slows a divided clock. In
 mode shift the bypass legs are taken after a delay that matches the divider,
 and the clk_ring tree is delayed to the clk_core mean.
 
+The tree stage sizes those legs on estimated wires, and on the routed
+database they land elsewhere. In run R25 the ring sinks arrived at 306 to
+326 ps at SS in shift and the half sinks at 369 to 403 ps, so scan_clk spread
+over 96.7 ps. The ECO's first pass therefore measures every domain's earliest
+and latest scan_clk sink on the extracted routes, together with the arrival
+at each tap of the test delay chain. Each mux's test leg is then moved to a
+tap, and the ring leg gets BUFx2 cells, so that all scan_clk sinks fall
+within 60 ps with the least movement. The trees below the muxes do not
+change, and the test legs carry no clock in func.
+
 Below its root every clock has the same four levels, built by the flow
 rather than by the tree builder:
 
