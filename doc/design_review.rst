@@ -352,3 +352,110 @@ at TT, so neither appears below.
        is laid out differently. Two sessions gave the same order here.
      - Sort the root cells by name.
      - open
+
+Shift-mode test legs
+--------------------
+
+The routed rebalancing of the clock muxes' test legs (flow/eco_legs.tcl,
+specification, section Clock trees), the timing of clock-gated registers in
+shift (flow/shift_gates.tcl) and the second ECO round were reviewed in the
+same way, by a reader who had no part in them. The review read the scripts
+against the clock targets and ran the legs pass on a copy of R25's
+6_eco_setup.odb, scripts/clock_arrivals.tcl on the databases before and after
+it, and hold, setup and arrival reports in both modes. The changed nets were
+not routed, so its figures after the change rest on parasitics extracted
+before it. On that database scan_clk spread in shift fell from 96.7 to
+67.0 ps at SS and from 60.0 to 41.4 ps at FF, the worst crossing spread in
+shift from 68.7 to 43.3 ps at SS, and shift hold at FF before repair rose
+from -9.08 ps (161 endpoints) to +1.63 ps. Func timing and the func arrivals
+at the three mux outputs came out the same on both databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix proposed
+     - status
+   * - CL-1
+     - should fix
+     - The pass predicts each domain's move from the tap arrivals timed
+       before the edit, which leaves out the load that the moved pins add to
+       a tap. On R25's database the quarter leg moved 3.7 ps without being
+       moved, the pass's own timing after the edit read 63.5 ps against its
+       goal of 60, and a new session 67.0 ps. The pass did not warn.
+     - Time the best few choices after applying each and keep the best, and
+       report or stop when the timed spread misses the goal.
+     - open
+   * - CL-2
+     - should fix
+     - The first round's hold passes read parasitics extracted before the
+       legs pass. They name the moved mux pins on their old nets (STA-1651)
+       and have no parasitics for the new ring nets, so the first round's
+       shift figures rest on the second round.
+     - Run the legs pass, and route its few nets, ahead of the FF
+       extraction.
+     - open
+   * - CL-3
+     - should fix
+     - No flow step measures the legs once they are routed.
+     - Report the scan_clk spread at SS and FF in the second round's
+       extraction pass.
+     - open; the project's clock check on the routed database stands in
+   * - CL-4
+     - note
+     - The least movement under a goal of 60 ps lands just under it, which
+       leaves 20 ps for the prediction error (up to 7.6 ps) and extraction.
+       The choice is judged at SS only.
+     - Keep 60 ps once CL-1 times the choice, or use 50 ps. Log FF as well.
+     - open
+   * - CL-5
+     - note
+     - Only the ring leg can take added cells, so the half and quarter legs
+       can move earlier but never later.
+     - Allow added cells on every leg.
+     - open
+   * - CL-6
+     - note
+     - The domain cones hold the same 13,081 sinks as the project's clock
+       check, and leave out the same five root-branch registers. Nothing
+       checks that the cones cover every timed clock pin.
+     - Compare the counts and stop on a difference.
+     - open
+   * - CL-7
+     - note
+     - The specification said the test legs carry no clock in func. clk_core
+       does run through the chain and the added cells, and the mux selects
+       stop it.
+     - Reword.
+     - specification reworded; the comment in flow/eco_legs.tcl is open
+   * - CL-8
+     - note
+     - Holding the gates' SE at 0 is sound in OpenSTA. With SE from
+       scan_en, 6,192 clock pins get no scan_clk edge, and holding ENA at 1
+       loses the same pins. The 48 ENA checks are timed either way (worst
+       hold +65.9 ps at FF). The shift SDC of the hand-off views does not
+       carry the case, and each shift session logs 48 STA-1521 warnings.
+     - Say so in the integration notes. Suppress the warning.
+     - integration notes, section Scan; the warning is open
+   * - CL-9
+     - note
+     - The added ring nets lack the double-spacing rule of the other clock
+       nets, and the pass reroutes chain nets whose loads did not change.
+     - Give the new nets the rule, and reroute only the changed nets.
+     - open
+   * - CL-10
+     - note
+     - Forced choices on copies removed four chain cells and legalized eight
+       added cells within 0.5 um without fault. A second run on its own
+       output stops with an error, and so would a Vt swap of a chain cell.
+     - Accept any BUFx2 flavour in the chain.
+     - open
+   * - CL-11
+     - note
+     - The flow scripts have no test on a bad input. The project's skew
+       check, which judges the result, has one.
+     - None.
+     - closed

@@ -157,6 +157,15 @@ chains    clock        flops per chain (R22)
 R22 stitched 13,058 flops (build/flow/reports/4_scan_chains.rpt), and the
 scan-shift own check passed on all 16 chains over 1,254 shift cycles.
 
+In shift, scan_en holds the SE pin of every FIFO clock gate at 1, and
+OpenSTA then passes no rising edge through the gate, so 6,192 FIFO slot
+registers are left without a clock in that mode. The flow and the
+project's clock check therefore time shift with the 48 SE pins held at 0,
+which keeps the same clock arcs (flow/shift_gates.tcl). The shift SDC of
+the hand-off views does not carry that case, so a chip-level OpenSTA run in
+shift should add it (set_case_analysis 0 on the SE pins of the ICGx4 cells)
+to time the FIFO slots.
+
 Supply and IR drop
 ------------------
 

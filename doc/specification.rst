@@ -470,7 +470,8 @@ and latest scan_clk sink on the extracted routes, together with the arrival
 at each tap of the test delay chain. Each mux's test leg is then moved to a
 tap, and the ring leg gets BUFx2 cells, so that all scan_clk sinks fall
 within 60 ps with the least movement. The trees below the muxes do not
-change, and the test legs carry no clock in func.
+change. In func the mux selects stop clk_core at the test legs, so no
+func sink sees them.
 
 Below its root every clock has the same four levels, built by the flow
 rather than by the tree builder:
