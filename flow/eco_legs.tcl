@@ -11,9 +11,9 @@
 # mux output. The pass measures every domain's earliest and latest sink, and
 # the arrival at every tap of the chain; it then chooses for each mux the tap,
 # and for the ring leg a number of added delay cells, that give the smallest
-# spread of all scan_clk sinks, and makes that change. The test legs carry no
-# clock in func, so func timing keeps its figures; the hold passes that follow
-# repair what the move does to shift hold.
+# spread of all scan_clk sinks, and makes that change. In func the mux
+# selects stop clk_core at the test legs, so func timing keeps its figures;
+# the hold passes that follow repair what the move does to shift hold.
 
 # The rising arrival of scan_clk at a pin, midway between the early and the
 # late arrival, in ps. The 5 % derates then cancel, as in sign-off's latencies.

@@ -88,8 +88,14 @@ if {$kind ne "markers"} {
   } elseif {$kind eq "route"} {
     note [format "setup in func at SS before electrical repair %.1f ps" [worst_slack -max]]
     report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/6_eco_${pass}_electrical_before.rpt
+    # The hold buffers are kept out of electrical repair. With them free, the
+    # repair drove a 75 um result-bus wire from an HB1xp67 (wire21763), which
+    # read 365 ps of slew once routed (run R26).
+    set hold_buffers [get_lib_cells HB*xp67_ASAP7_75t_*]
+    set_dont_use $hold_buffers
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 10
+    unset_dont_use $hold_buffers
     read_mode $mode
     report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/6_eco_${pass}_electrical_after.rpt
     note [format "setup in func at SS after electrical repair %.1f ps" [worst_slack -max]]
