@@ -473,6 +473,16 @@ within 60 ps with the least movement. The trees below the muxes do not
 change. In func the mux selects stop clk_core at the test legs, so no
 func sink sees them.
 
+The root cells take their SLVT flavour in the ECO, on the routed database.
+These are the 27 cells between the clock ports and the spines (root and
+delay buffers, the divider registers and their inverters, the muxes and
+their drive buffers, the test chain and the spine balance cells). The levels
+below are SLVT from the tree stage on, and the swap moves no wire. On R26's
+routed database it took clk_core's insertion at SS from 359.4 to 339.2 ps,
+clk_half's from 383.7 to 352.8 ps and the clk_core to clk_half spread from
+62.5 to 44.3 ps. The root balance of the tree stage still runs with LVT
+root cells, so the roots are balanced on cells that change afterwards.
+
 Below its root every clock has the same four levels, built by the flow
 rather than by the tree builder:
 

@@ -272,6 +272,16 @@ run follows the table.
      - DRC, LVS and routing pass; 0 markers
      - 56,153 (15,534 buffers)
      - 9,523.9
+   * - R26 shift-timed gates, test legs, second ECO round
+     - clean clone; 7616ccc to the trees, 2659586 routing, ad248c7 ECO on
+     - sign-off, SIGNOFF FAIL (slack on its stale row; electrical open)
+     - +46.9
+     - 0
+     - +4.8 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 56,429 (15,810 buffers)
+     - 9,530.5
 
 The release run of R22 read the pending list of 3d22c0c, so ir and clocks
 failed there on their stale rows as in R22 itself; with --release every
