@@ -282,6 +282,26 @@ run follows the table.
      - DRC, LVS and routing pass; 0 markers
      - 56,429 (15,810 buffers)
      - 9,530.5
+   * - R27 electrical repair without hold buffers
+     - R26's routes, 82da331 from the ECO on
+     - sign-off, SIGNOFF PASS (own insertion fails)
+     - +47.4
+     - 0
+     - +4.8 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 56,478 (15,859 buffers)
+     - 9,534.7
+   * - R28 clock root cells in SLVT
+     - R26's routes, 86db6d7 from the ECO on
+     - sign-off, SIGNOFF PASS (own timing model fails on the ring arcs)
+     - +47.4
+     - 0
+     - +5.1 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 56,476 (15,857 buffers)
+     - 9,534.5
 
 The release run of R22 read the pending list of 3d22c0c, so ir and clocks
 failed there on their stale rows as in R22 itself; with --release every
