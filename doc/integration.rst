@@ -4,10 +4,10 @@ Integration notes
 The chip carries four ``wfm_tile`` instances. Each is a hard block of
 220.428 x 169.560 um, built flat in the ASAP7 kit, with signals on M7 and below
 and its supply pins on M8 and M9. Ports, protocols and reset behaviour are
-defined in the interface specification. Figures below come from run R22
-(commit 3d22c0c, release 1.0), the last whole ``make signoff``, unless
-another run is named. R22 ended with ``SIGNOFF FAIL``, so the tile is not
-signed off, and signoff/pending lists each miss with its figure.
+defined in the interface specification. Figures below come from run R28
+(flow files of commit 86db6d7), which ended with ``SIGNOFF PASS``, unless
+another run is named. signoff/pending lists what is still missed, which is
+the timing model's accuracy on the clk_ring arcs (section Timing model).
 
 Tiles on the chip
 -----------------
@@ -85,16 +85,18 @@ own check of the last whole run, which reports the latest clock sink,
 measured from the tile's clock pin on the routed database:
 
 ===========  ======  =========  =========
-clock        target  R22 at SS  R22 at FF
+clock        target  R28 at SS  R28 at FF
 ===========  ======  =========  =========
-clk_core     350 ps  388.8 ps   256.3 ps
-clk_half     420 ps  384.7 ps   247.2 ps
-clk_quarter  420 ps  375.5 ps   232.5 ps
+clk_core     350 ps  339.1 ps   231.0 ps
+clk_half     420 ps  353.4 ps   229.2 ps
+clk_quarter  420 ps  312.3 ps   204.7 ps
 ===========  ======  =========  =========
 
-The mean arrivals that the port budgets count from are 363 ps (clk_core),
-372 ps (clk_half), 360 ps (clk_quarter) and 315 ps (clk_ring) at SS, and
-229, 239, 225 and 206 ps at FF (R22, sign-off's clocks check).
+The mean arrivals that the port budgets count from are 317 ps (clk_core),
+334 ps (clk_half), 298 ps (clk_quarter) and 280 ps (clk_ring) at SS, and
+206, 218, 199 and 188 ps at FF (R28, sign-off's clocks check). They are 20 to
+35 ps earlier than in R22, because the ECO swaps the clock root cells to
+SLVT.
 
 * div_sync is sampled on clk_core with 0.5 ns of input delay. It is pulsed in
   every tile at once while rst_core_n is low, and it is ignored outside core
@@ -302,10 +304,13 @@ faults of the model:
   where flat timing drives the wire behind the pin.
 * 5 fF lies between two table indices, where interpolation adds under 0.5 ps.
 
-On R25's database the check passes at both corners: the worst difference
-is -7.9 ps at SS and -8.5 ps at FF, both on the setup of ring_in_data[7],
-over 102 sampled arcs with none missing. On R22's database it failed only
-on the ring:
+On R28's database the check fails on the ring arcs alone: ring_in_frame
+setup is -14.0 ps off at SS (model 460.3 ps, flat 474.3 ps) and -10.3 ps at
+FF, and the earliest ring_out_frame +13.4 ps at SS. Every other interface is
+within 4.8 ps at SS and 2.1 ps at FF, over 102 sampled arcs with none
+missing. In R27, with the ring mux and its drive buffer still in LVT, the
+ring arcs were within 9.9 ps, and R25 passed at -7.9 ps. On R22's database
+it also failed only on the ring:
 
 =====================  =====================  =======================
 figure                 SS                     FF
@@ -351,5 +356,5 @@ What was not checked
   the constraints. Another driver was tried only on clk_ring.
 * The multicycle paths for the divided-clock ports were tried on a small
   wrapper only, not in a chip run.
-* R25 left hold in mode shift at FF 1.7 ps short on 50 paths and 7 pins
-  over the slew limit at SS (signoff/pending).
+* The clk_ring arcs of the timing model are 14.0 ps off flat timing at SS
+  (signoff/pending). A chip that needs the ring within 10 ps times it flat.
