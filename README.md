@@ -27,7 +27,8 @@ stage, finishing, `signoff run signoff/wfm_tile.toml --record`, the views and
 the own checks at 86db6d7 (`make signoff-run THREADS=8`). No input of those
 earlier stages differs at 86db6d7, so the database is what a clean
 `make signoff` of 86db6d7 gives, but no uninterrupted `make signoff` of one
-commit has been run. Later commits change documents only. Every own check
+commit has been run. Later commits change documents, run records,
+pictures and the own-check rows of signoff/pending only. Every own check
 passes except the timing model's six clk_ring port arcs, which are 14.0 ps
 off flat timing at SS against a 10 ps tolerance.
 
