@@ -194,7 +194,9 @@ at TT, so neither appears below.
        the core follows through the root balance. Correct the budget from a
        recorded run.
      - own check insertion-delay at SS in mode func (``make own-checks``);
-       fails on this database
+       fails on this database. Passes in run R28 (clk_core 339.1 ps) once the
+       ECO swaps the 27 root cells to SLVT; the shorter root wires proposed
+       here are not built
    * - CT-2
      - serious
      - Slew on the long root nets at SS. The last delay cell of the core root
