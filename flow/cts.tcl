@@ -127,6 +127,43 @@ foreach iterm $sram_pins {
   $iterm disconnect
 }
 
+# CLK_RING ROOT
+# clk_ring enters on the west edge, against the north descriptor table, and
+# its only load is the ring clock mux at the south centre, where the test
+# legs are. The pin drives one buffer in the first free column east of it,
+# and the buffer drives the wire to the mux, so that the pin carries a short
+# wire and one cell input, as clk_core's pin does. A Liberty pin has only a
+# capacitance: with the whole wire on the pin (25.1 fF), the timing model's
+# ring arcs were 14.0 ps off flat timing at SS for a BUFx2 driver (run R28).
+set ring_port [$block findBTerm clk_ring]
+set ring_port_net [$ring_port getNet]
+set ring_pin_box [$ring_port getBBox]
+set ring_x [expr {double([$ring_pin_box xCenter]) / $dbu + 1.0}]
+set ring_y [expr {double([$ring_pin_box yCenter]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {$ring_x >= [$box xMin] / double($dbu) && $ring_x <= [$box xMax] / double($dbu)
+        && $ring_y >= [$box yMin] / double($dbu) && $ring_y <= [$box yMax] / double($dbu)} {
+      set ring_x [expr {[$box xMax] / double($dbu) + 1.0}]
+    }
+  }
+}
+set ring_loads {}
+foreach iterm [$ring_port_net getITerms] {
+  lappend ring_loads $iterm
+}
+if {[llength $ring_loads] != 1 || [[lindex $ring_loads 0] getInst] ne [$block findInst u_clock_reset.u_ring_mux.u_mux]} {
+  error "ring root: expected the ring clock mux alone on clk_ring, found [llength $ring_loads] pins"
+}
+set ring_root_net [new_net clk_ring_root]
+set ring_root [new_cell $root_buffer_cell u_ring_root $ring_x $ring_y]
+[lindex $ring_loads 0] disconnect
+[lindex $ring_loads 0] connect $ring_root_net
+[$ring_root findITerm A] connect $ring_port_net
+[$ring_root findITerm Y] connect $ring_root_net
+puts [format "ring root: u_ring_root at %.1f %.1f um, beside the clk_ring pin" $ring_x $ring_y]
+
 # DIVIDER PLACEMENT
 # The divider registers, the bypass muxes and the gates in front of the
 # registers move beside the root buffer, so that the divided trees start
@@ -151,8 +188,16 @@ foreach mux_name {u_half_mux u_quarter_mux} {
     }
   }
 }
+# They are placed in the order of their names. Sorted as Tcl handles, which
+# carry their memory addresses, the order changed from one run to the next,
+# and so did the placement and the trees that follow.
+set divider_by_name [dict create]
+foreach inst $divider_cells {
+  dict set divider_by_name [$inst getName] $inst
+}
 set index 0
-foreach inst [lsort -unique $divider_cells] {
+foreach name [lsort [dict keys $divider_by_name]] {
+  set inst [dict get $divider_by_name $name]
   set x [expr {$root_x - 6.0 + 1.5 * ($index % 8)}]
   set y [expr {1.0 + 0.27 * (1 + $index / 8)}]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -663,30 +708,45 @@ for {set round 0} {$round < 40} {incr round} {
     dict set means $clock [slow_mean $clock]
   }
   puts "root balance $round: $means"
-  if {$previous ne {}} {
-    lassign $previous clock before
+  foreach {clock before} $previous {
     dict set steps $clock [expr {[dict get $means $clock] - $before}]
   }
-  # Only the earliest root is delayed, and only while one more step, at the
-  # size the last step on that root had, shrinks the spread of the three
-  # means. The spread falls every round, so the roots cannot chase each other.
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set earliest {}
-  dict for {clock mean} $means {
-    if {$earliest eq {} || $mean < [dict get $means $earliest]} {
-      set earliest $clock
+  # A round delays the earliest root, or the two earliest together, by one
+  # step each, at the size that the last step on that root had. Of these two
+  # moves the one with the smaller predicted spread of the three means is
+  # taken, and only while it shrinks the spread, so the roots cannot chase
+  # each other. A move that would take a root more than half the tolerance
+  # past the latest is not made, so the latest root sets the insertion. The
+  # pair is needed where the two earliest roots are within a step of each
+  # other: delaying either alone leaves the other as early as before.
+  set order [lsort -real -stride 2 -index 1 $means]
+  set latest [lindex $order end]
+  set spread [expr {$latest - [lindex $order 1]}]
+  set best {}
+  for {set count 1} {$count < [dict size $means]} {incr count} {
+    set moved $means
+    set fits 1
+    foreach {clock mean} [lrange $order 0 [expr {2 * $count - 1}]] {
+      dict set moved $clock [expr {$mean + [dict get $steps $clock]}]
+      if {[dict get $moved $clock] > $latest + $balance_tolerance / 2.0} {
+        set fits 0
+      }
+    }
+    set predicted [expr {[tcl::mathfunc::max {*}[dict values $moved]] - [tcl::mathfunc::min {*}[dict values $moved]]}]
+    if {$fits && ($best eq {} || $predicted < [lindex $best 0])} {
+      set best [list $predicted [dict keys [lrange $order 0 [expr {2 * $count - 1}]]]]
     }
   }
-  set spread [expr {$latest - [dict get $means $earliest]}]
-  set moved [expr {[dict get $means $earliest] + [dict get $steps $earliest]}]
-  set others [dict values [dict remove $means $earliest]]
-  set predicted [expr {max($moved, [tcl::mathfunc::max {*}$others]) - min($moved, [tcl::mathfunc::min {*}$others])}]
-  if {$spread <= $balance_tolerance || $predicted >= $spread - 0.5} {
-    puts [format "root balance: spread %.1f ps, one more step would give %.1f ps" $spread $predicted]
+  if {$spread <= $balance_tolerance || $best eq {} || [lindex $best 0] >= $spread - 0.5} {
+    puts [format "root balance: spread %.1f ps, %s" $spread \
+      [expr {$best eq {} ? "no step fits under the latest root" : [format "the best step would give %.1f ps" [lindex $best 0]]}]]
     break
   }
-  set previous [list $earliest [dict get $means $earliest]]
-  dict set roots $earliest [add_delay [dict get $roots $earliest] $root_buffer_cell]
+  set previous {}
+  foreach clock [lindex $best 1] {
+    lappend previous $clock [dict get $means $clock]
+    dict set roots $clock [add_delay [dict get $roots $clock] $root_buffer_cell]
+  }
 }
 
 # SHIFT MODE LEGS
