@@ -461,3 +461,107 @@ at the three mux outputs came out the same on both databases.
        check, which judges the result, has one.
      - None.
      - closed
+
+Clock roots
+-----------
+
+The buffer at the clk_ring pin, the root balance by pairs and the placement
+of the divider cells by name (commit 62ff286, specification, section Clock
+trees) were reviewed in the same way, by a reader who had no part in them.
+The review compared the tree stage and the repaired trees of R28 with those
+of 62ff286 built from the same placement (byte for byte the tree stage of
+run R29). On all four databases it ran scripts/clock_arrivals.tcl in modes
+func and shift at SS and FF, setup and hold reports, and probes of the
+clk_ring nets. It ran the root walk of flow/eco_apply.tcl with the SLVT swap
+in memory, a legalization of the buffer at another pin position, and both
+root balance rules replayed on the logged means and on 40,401 made-up start
+states. The timing model's ring error was estimated without a model, by the
+BUFx2 driving the pin net as one load against the real net, a method that
+gave +13.4 and +10.0 ps on R28's final database where the own check read
+14.0 and 10.3 ps. Nothing was routed or extracted for the review, and TT
+was not run.
+
+Found sound: the pin net falls from 35.3 to 4.3 fF and the slew at the ring
+mux input from 290.5 to 154.8 ps at SS; both ring nets carry the double
+spacing rule; the ECO's root walk swaps u_ring_root to SLVT (28 root cells);
+clk_ring's func mean moves 39.3 ps earlier at SS, which has no target, and
+its shift mean by 1.6 ps, so the legs pass starts from the same ring leg.
+The worst func crossing spread after the tree repair falls from 45.6 to
+39.4 ps, and setup at SS from the tree stage rises from +60.7 to +65.4 ps.
+The balance always ends, and no list of handles is sorted or used as a key
+anywhere else in the flow scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix proposed
+     - status
+   * - CR-1
+     - should fix
+     - The 5 ps cap of the root balance is taken from each round's latest
+       mean and applies to predicted steps. A moved root can become the
+       latest and the next step can pass it. With exact 22 ps steps from
+       clk_core 362.75, clk_half 380.0 and clk_quarter 345.75 ps, the
+       balance ends at 384.75, 380.0 and 389.75 ps (668 of 40,401 start
+       states, up to 9.9 ps past clk_half). With 26 ps steps from 372, 380
+       and 363 ps, clk_half itself is delayed. clk_core had 10.9 ps of
+       insertion margin in R28. The committed placement does not reach this.
+     - Take the cap from the first round's latest, never delay that root,
+       and take a cell out again when its measured mean is over the cap.
+     - open
+   * - CR-2
+     - note
+     - No whole step fits where the earliest root is 11 to 17 ps under the
+       latest, so the balance can stop above its own goal of 10 ps or half
+       a step. From 363.5, 380.0 and 350.0 ps it stops at 16.5 ps, where the
+       old rule reaches 13.5 ps. Over the start states it ends above 15 ps
+       in 7,242 (old rule 4,468), but never above 20 ps, where the old
+       rule's stalls reach 60 ps in 1,054.
+     - Give the last step a smaller cell of about 10 ps, or state the
+       17 ps bound.
+     - bound stated in the specification; the smaller cell is open
+   * - CR-3
+     - note
+     - The commit credits the pair rule with taking the balance from 37.6 to
+       10.7 ps. These are two effects. The pair rule ends the stalled state
+       at 15.5 to 15.7 ps, and the 10.7 ps comes from the name order, under
+       which both rules end at 10.7 ps.
+     - Word it as two effects.
+     - specification reworded
+   * - CR-4
+     - note
+     - The buffer removes the lumped-load error, and a smaller error of the
+       other sign is estimated: the model's ring clock 4.4 ps (earliest) to
+       7.3 ps (latest) early at SS, 1.5 and 2.7 ps at FF, from the BUFx2's
+       29 ps slew into u_ring_root, which the model counts from an ideal
+       edge. The pin net (4.3 fF, mostly 17.8 um of wire over the north
+       descriptor table) is over three times clk_core's. The late side is
+       optimistic for ring_in hold and ring_out max at the chip.
+     - Run the own check on a routed database before the pending row goes.
+       Should the ring come within a few ps of 10, table the clock arcs over
+       input transition or move clk_ring off the tables.
+     - see run R29
+   * - CR-5
+     - note
+     - Up to R28 the divider cells were placed in handle order. Three tree
+       builds from R28's placement differed, and in one of them clk_core and
+       clk_quarter tied and the old balance stalled at 37.6 ps. The README
+       and the R28 record called R28's database what a clean build of
+       86db6d7 gives. The header comment of flow/cts.tcl still gives eight
+       threads as the cause of R18's different trees.
+     - Say that R28's tree is one of several that 86db6d7 could build, and
+       give one cause in the script and the specification.
+     - README and R28 record reworded; the comment in flow/cts.tcl is open
+   * - CR-6
+     - note
+     - Name order is repeatable but not designed. The slots follow names
+       that synthesis assigns, so the clk_half mux stood 10.6 um from its
+       divider register in R28 and stands 1.2 um from it now, which moved
+       clk_half's first mean by 4.4 ps. A new synthesis can rename them.
+     - Place each divider register, its inverter, mux and gates in fixed
+       slots found by connection.
+     - open

@@ -462,6 +462,15 @@ the register, so that no long wire slows a divided clock. In
 mode shift the bypass legs are taken after a delay that matches the divider,
 and the clk_ring tree is delayed to the clk_core mean.
 
+clk_ring enters on the west edge, against the north descriptor table, and
+its one load is the ring clock mux at the south centre, beside the test
+legs. The pin drives one BUFx12 (u_ring_root) in the first free column east
+of it, and that buffer drives the wire to the mux. The pin then carries a
+short wire and one cell input, as clk_core's pin does. A Liberty pin has only
+a capacitance, so with the whole wire on the pin (25.1 fF) the timing
+model's ring arcs differed from flat timing by 14.0 ps at SS for a BUFx2
+driver (run R28, integration notes, section Timing model).
+
 The tree stage sizes those legs on estimated wires, and on the routed
 database they land elsewhere. In run R25 the ring sinks arrived at 306 to
 326 ps at SS in shift and the half sinks at 369 to 403 ps, so scan_clk spread
@@ -474,9 +483,10 @@ change. In func the mux selects stop clk_core at the test legs, so no
 func sink sees them.
 
 The root cells take their SLVT flavour in the ECO, on the routed database.
-These are the 27 cells between the clock ports and the spines (root and
-delay buffers, the divider registers and their inverters, the muxes and
-their drive buffers, the test chain and the spine balance cells). The levels
+These are the cells between the clock ports and the spines (the root
+buffers of both pins, the delay buffers, the divider registers and their
+inverters, the muxes and their drive buffers, the test chain and the spine
+balance cells; 27 in run R28, before the clk_ring pin had its buffer). The levels
 below are SLVT from the tree stage on, and the swap moves no wire. On R26's
 routed database it took clk_core's insertion at SS from 359.4 to 339.2 ps,
 clk_half's from 383.7 to 352.8 ps and the clk_core to clk_half spread from
@@ -518,8 +528,24 @@ buffer or gate whose registers are early on average against the latest of its
 level gets BUFx2 delay cells at its input, so that cells rather than wire
 make up the difference. The leaves are left as built. The roots of clk_core,
 clk_half and clk_quarter then get BUFx12 delay cells until their mean arrivals
-agree within 10 ps at SS. The tree stage runs on one thread: on eight threads
-two builds from one placement gave different trees (runs R16 and R18).
+agree within 10 ps at SS. Each round delays the earliest root, or the two
+earliest together, whichever gives the smaller spread, and stops when
+neither shrinks it. No step may take a root more than 5 ps past the latest
+mean of that round. The pair is needed where two roots are within a step of
+each other. Once, with clk_core and clk_quarter 0.1 ps apart, neither step
+alone shrank the spread and the balance stopped at 37.6 ps, and the pair
+rule ends the same state at 15.5 ps. On the committed placement both rules
+end at 10.7 ps. The cap is taken from each round's latest mean and applies
+to predicted steps, so a root can still end up to about 10 ps past the
+first round's latest, and the balance can stop up to 17 ps apart where no
+whole step fits (design review, findings CR-1 and CR-2).
+
+The tree stage runs on one thread, and its result repeats exactly. The
+divider cells are placed in the order of their names. Up to run R28 they
+were placed in the order of their Tcl handles, which follow memory
+addresses, so two builds from one placement could differ (runs R16 and R18,
+and three builds from R28's placement with 8.7, 8.9 and 8.8 um of
+displacement).
 
 The tree builder's H-tree branched in two at every buffer, with seven levels
 under the core root, and gave 94 ps of skew inside clk_core at the tree

@@ -15,9 +15,10 @@ inputs had changed:
   clock buffer and its net had one name. 3d22c0c renames such nets in the
   finish stage. Only the finish stage and those after it ran again.
 
-The routed database is therefore the one that a clean ``make signoff`` of
-3d22c0c builds, since the stages before the ECO have the same inputs in both
-commits. The verdict::
+The stages before the ECO have the same inputs in both commits. The tree
+stage's placement of the divider cells followed memory addresses up to R28,
+so a clean build of 3d22c0c can give another tree from the same placement
+(design review, finding CR-5). The verdict::
 
     SIGNOFF FAIL wfm_tile (not signed off): 22 passed; failed: ir, lvs,
     clocks; open: routing, slack, electrical; not applicable: frozen,

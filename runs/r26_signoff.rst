@@ -13,8 +13,9 @@ each resumed by the stage stamps:
    ``signoff run --record``, the views and the own checks.
 
 No stage ahead of the ECO has an input that differs between 7616ccc, 2659586
-and ad248c7, so the database is what a clean ``make signoff`` of ad248c7
-gives.
+and ad248c7. The tree stage's placement of the divider cells followed
+memory addresses up to R28, so a clean build can give another tree from the
+same placement (design review, finding CR-5).
 
 Cause of R25's shift hold miss
 ------------------------------

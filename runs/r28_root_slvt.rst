@@ -5,8 +5,14 @@ R28 is R27 with one more ECO change (86db6d7), run in the same way: R26's
 folder up to detailed routing copied with its stamps, the clone moved to
 86db6d7, and ``make signoff-run THREADS=8``. Synthesis to the clock trees
 ran at 7616ccc and routing at 2659586, and no input of those stages differs
-at 86db6d7, so the database is what a clean ``make signoff`` of 86db6d7
-gives. R27 and R28 ran side by side at eight threads each.
+at 86db6d7. The tree stage of those commits placed the divider cells in an
+order that followed memory addresses, so a clean ``make signoff`` of
+86db6d7 could build a different tree from the same placement. In a build of
+the next commit's tree stage with that order, whose added clk_ring buffer
+does not touch the three synchronous roots, clk_core and clk_quarter tied
+and the root balance stopped at 37.6 ps (design review, finding CR-5).
+R28's database is one of the trees that 86db6d7 can build.
+R27 and R28 ran side by side at eight threads each.
 
 Cause and fix
 -------------
