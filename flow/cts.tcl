@@ -4,9 +4,7 @@ file mkdir $flow_dir/reports
 
 # The trees are built and balanced at the slow corner alone.
 read_kit SS
-# On eight threads two builds from one placement gave different trees (root
-# arrivals 7 ps apart, R18); on one thread they were identical, at the same
-# run time.
+# One thread, at the same run time as eight.
 set_thread_count 1
 read_db $flow_dir/4_place.odb
 set block [ord::get_db_block]
@@ -203,6 +201,14 @@ foreach name [lsort [dict keys $divider_by_name]] {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   incr index
 }
+
+# The ring mux stands west of the other divider cells, on the side its
+# clk_ring wire comes from. Placed by name beside the core's first delay
+# buffer, its wire took the M5 track on which the spine feed leaves the root,
+# and the feed went 101 um round on M4, which put clk_core's latest sink
+# 17 ps later at SS (run R29).
+set ring_mux [$block findInst u_clock_reset.u_ring_mux.u_mux]
+$ring_mux setLocation [expr {round(($root_x - 9.0) * $dbu)}] [expr {round(1.27 * $dbu)}]
 
 # DIVIDED CLOCK DRIVERS
 # The bypass muxes and the inverters behind the divider registers are single
