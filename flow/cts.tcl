@@ -297,6 +297,16 @@ foreach iterm $divider_pins {
 }
 puts "root registers: $isolated loads moved behind isolation buffers"
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind. The low one feeds the first
+# stage of every reset synchronizer, and with the divider's synchronizer at
+# the root its net spans the core: 322 ps of slew at the far pins in run
+# R29, against a limit of 320. Every load gets a tie cell of its own.
+foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 detailed_placement
 
 # CLOCK TREES
