@@ -302,6 +302,16 @@ run follows the table.
      - DRC, LVS and routing pass; 0 markers
      - 56,476 (15,857 buffers)
      - 9,534.5
+   * - R29 clean build
+     - 62ff286, uninterrupted
+     - sign-off, SIGNOFF FAIL (electrical, one tie net; own insertion fails)
+     - +40.6
+     - 0
+     - +5.0 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 55,120 (14,501 buffers)
+     - 9,396.3
 
 The release run of R22 read the pending list of 3d22c0c, so ir and clocks
 failed there on their stale rows as in R22 itself; with --release every
