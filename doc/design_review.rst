@@ -544,7 +544,9 @@ anywhere else in the flow scripts.
      - Run the own check on a routed database before the pending row goes.
        Should the ring come within a few ps of 10, table the clock arcs over
        input transition or move clk_ring off the tables.
-     - see run R29
+     - own check on R29's routed database: -8.0 ps at SS and -3.1 ps at
+       FF, within 10 ps; the late side stays optimistic (integration notes,
+       section Timing model)
    * - CR-5
      - note
      - Up to R28 the divider cells were placed in handle order. Three tree
@@ -555,7 +557,7 @@ anywhere else in the flow scripts.
        threads as the cause of R18's different trees.
      - Say that R28's tree is one of several that 86db6d7 could build, and
        give one cause in the script and the specification.
-     - README and R28 record reworded; the comment in flow/cts.tcl is open
+     - README, run records and the comment in flow/cts.tcl reworded
    * - CR-6
      - note
      - Name order is repeatable but not designed. The slots follow names

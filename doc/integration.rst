@@ -304,37 +304,33 @@ faults of the model:
   where flat timing drives the wire behind the pin.
 * 5 fF lies between two table indices, where interpolation adds under 0.5 ps.
 
-On R28's database the check fails on the ring arcs alone: ring_in_frame
-setup is -14.0 ps off at SS (model 460.3 ps, flat 474.3 ps) and -10.3 ps at
-FF, and the earliest ring_out_frame +13.4 ps at SS. Every other interface is
-within 4.8 ps at SS and 2.1 ps at FF, over 102 sampled arcs with none
-missing. In R27, with the ring mux and its drive buffer still in LVT, the
-ring arcs were within 9.9 ps, and R25 passed at -7.9 ps. On R22's database
-it also failed only on the ring:
+The clk_ring pin drives one BUFx12 beside it, as clk_core's pin does, so
+the pin's capacitance in the model is 3.5 fF (1.7 fF for clk_core). On R29's
+database every sampled arc is within 10 ps:
 
-=====================  =====================  =======================
-figure                 SS                     FF
-=====================  =====================  =======================
-worst difference       -13.7 ps, ring_in      -11.6 ps, ring_in
-                       setup                  setup
-ring_out, earliest     +13.0 ps               +11.1 ps
-other interfaces       within 5.5 ps          within 2.4 ps
-sampled arcs missing   0                      0
-=====================  =====================  =======================
+=====================  ======================  =======================
+figure                 SS                      FF
+=====================  ======================  =======================
+worst difference       -8.0 ps, ring_in_frame  -3.1 ps, ring_in_frame
+                       hold                    hold
+other interfaces       within 4.8 ps           within 2.1 ps
+sampled arcs missing   0                       0
+=====================  ======================  =======================
 
-The cause is the clk_ring pin. Its net is 25.1 fF of wire from the west
-edge to the ring clock mux at the south centre, and a Liberty pin carries
-only a capacitance. At SS the BUFx2 takes 65.6 ps into that capacitance as
-one load, against 90.9 ps into the wire in flat timing, which then adds no
-wire delay, while the model holds the wire's 38 ps from an ideal edge. The
-model's ring clock therefore arrives 7 ps (latest) to 13 ps (earliest) after
-flat timing's. With a BUFx16f on clk_ring in both the wrapper and the flat
-constraints, the ring figures agree within 4.5 ps at SS and 2.9 ps at FF. A
-chip that drives clk_ring from a clock buffer can use the model for the ring;
-with a weaker driver it times the ring flat from wfm_tile.v, the SPEF of the
-corner and wfm_tile_func.sdc. A buffer at the clk_ring pin, as clk_core has
-its root buffer at its pin, should remove the difference. It has not been
-tried.
+The ring arcs still carry the largest difference. The model's ring clock
+comes about 8 ps early at SS, because the model counts from an ideal edge at
+the pin and the check's BUFx2 gives u_ring_root a 29 ps slew. That is
+optimistic for ring_in hold and the latest ring_out at the chip, so a chip
+that drives clk_ring with a slower edge than a BUFx2 gives should keep
+10 ps of margin on the ring ports or time the ring flat from wfm_tile.v,
+the SPEF of the corner and wfm_tile_func.sdc.
+
+Up to R28 the pin's net was the whole 25.1 fF wire from the west edge to
+the ring clock mux at the south centre, and a Liberty pin carries only a
+capacitance. At SS the BUFx2 took 65.6 ps into that capacitance as one load,
+against 90.9 ps into the wire in flat timing, and the ring arcs were up to
+14.0 ps off at SS and 10.3 ps at FF (R28). Every other interface was then
+within 4.8 ps at SS and 2.1 ps at FF.
 
 R22's first views came from ``write_timing_model``. They had no arcs for the
 ports on the divided clocks (64 sampled arcs missing at each corner), left
@@ -353,8 +349,10 @@ What was not checked
 * The timing model check compares a sample of ports (one command bit per
   engine, both ends of every stream channel, every 64th result bit and each
   single-bit port), not every port, and drives every input with the BUFx2 of
-  the constraints. Another driver was tried only on clk_ring.
+  the constraints. Another driver was tried only on clk_ring, before it had
+  its pin buffer.
 * The multicycle paths for the divided-clock ports were tried on a small
   wrapper only, not in a chip run.
-* The clk_ring arcs of the timing model are 14.0 ps off flat timing at SS
-  (signoff/pending). A chip that needs the ring within 10 ps times it flat.
+* The ring arcs of the timing model put the ring clock up to 8.0 ps early
+  at SS against flat timing with a BUFx2 driver (R29), within the 10 ps
+  tolerance but on the optimistic side for ring_in hold.
