@@ -18,19 +18,29 @@ is doc/images/wfm_tile_routed.png.
 
 ## Status
 
-**Sign-off passes.** Run R28 gave `SIGNOFF PASS wfm_tile: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record` with the flow
-files of commit 86db6d7, and the figures below come from that run. It was
-built in a clean clone and resumed by the stage stamps across three commits:
-synthesis to the clock trees at 7616ccc, routing at 2659586, and the ECO
-stage, finishing, `signoff run signoff/wfm_tile.toml --record`, the views and
-the own checks at 86db6d7 (`make signoff-run THREADS=8`). No input of those
-earlier stages differs at 86db6d7, so the database is what a clean
-`make signoff` of 86db6d7 gives, but no uninterrupted `make signoff` of one
-commit has been run. Later commits change documents, run records,
-pictures and the own-check rows of signoff/pending only. Every own check
-passes except the timing model's six clk_ring port arcs, which are 14.0 ps
-off flat timing at SS against a 10 ps tolerance.
+**Sign-off passed in run R28**, and the table below comes from that run:
+`SIGNOFF PASS wfm_tile: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, with the flow files of commit 86db6d7.
+R28 was built in a clean clone and resumed by the stage stamps across three
+commits (synthesis to the clock trees at 7616ccc, routing at 2659586, the
+ECO stage and sign-off at 86db6d7). The tree stage of those commits placed
+the divider cells in an order that followed memory addresses, so R28's tree
+is one of several that 86db6d7 can build (design review, finding CR-5).
+Every own check of R28 passes except the timing model's six clk_ring port
+arcs, 14.0 ps off flat timing at SS against a 10 ps tolerance.
+
+The flow has changed since R28, and main has not yet been signed off:
+
+- 62ff286 added a buffer at the clk_ring pin, a root balance that can delay
+  two roots at once, and a repeatable tree stage. Run R29, the first
+  uninterrupted `make signoff THREADS=8` of one commit (62ff286), gave
+  `SIGNOFF FAIL wfm_tile (not signed off): 27 passed; failed: electrical`.
+  Its timing model check passed (-8.0 ps at SS, -3.1 ps at FF), its
+  insertion check failed (clk_core 356.0 ps against 350), and one tie net
+  read 322.3 ps of slew against 320 (runs/r29_clean_build.rst).
+- 3fcf9f2 and 6f71634 fix both causes: the ring mux stands west of the
+  root, away from the spine feed, and every tie load has a tie cell of its
+  own. No whole run of these commits had finished when this was written.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
