@@ -161,7 +161,8 @@ foreach mux {u_clock_reset.u_half_mux.u_mux u_clock_reset.u_quarter_mux.u_mux} {
 foreach pattern {u_clock_reset.div_sync_sampled* u_clock_reset.u_divider_reset_sync.*} {
   set found 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    # The tree stage's tie cells take their load's name, so only registers count.
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
       lappend root_branch [$inst getName]
       incr found
     }
