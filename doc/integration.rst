@@ -5,9 +5,10 @@ The chip carries four ``wfm_tile`` instances. Each is a hard block of
 220.428 x 169.560 um, built flat in the ASAP7 kit, with signals on M7 and below
 and its supply pins on M8 and M9. Ports, protocols and reset behaviour are
 defined in the interface specification. Figures below come from run R28
-(flow files of commit 86db6d7), which ended with ``SIGNOFF PASS``, unless
-another run is named. signoff/pending lists what is still missed, which is
-the timing model's accuracy on the clk_ring arcs (section Timing model).
+(flow files of commit 86db6d7) unless another run is named. Run R30, a clean
+build of 6f71634, also ended with ``SIGNOFF PASS``; its clk_core insertion
+is 351.6 ps at SS, 1.6 ps over the target (signoff/pending), and its timing
+model is within 10 ps on every sampled arc (section Timing model).
 
 Tiles on the chip
 -----------------

@@ -312,6 +312,16 @@ run follows the table.
      - DRC, LVS and routing pass; 0 markers
      - 55,120 (14,501 buffers)
      - 9,396.3
+   * - R30 clean build
+     - 6f71634, uninterrupted
+     - sign-off, SIGNOFF PASS (own insertion fails by 1.6 ps)
+     - +22.1
+     - 0
+     - +4.4 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 55,501 (14,882 buffers)
+     - 9,440.8
 
 The release run of R22 read the pending list of 3d22c0c, so ir and clocks
 failed there on their stale rows as in R22 itself; with --release every

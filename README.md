@@ -11,71 +11,62 @@ result bus passes through in two clk_core stages.
 
 ![layout: macro band, cells and clock trees](doc/images/wfm_tile_readme.png)
 
-The tile after routing (run R28): the ten SRAM macros in the band across the
+The tile after routing (run R30): the ten SRAM macros in the band across the
 middle, the placed cells shaded by density, and each clock's tree drawn from
 driver to the buffers it feeds (not the routed wires). The full routed view
 is doc/images/wfm_tile_routed.png.
 
 ## Status
 
-**Sign-off passed in run R28**, and the table below comes from that run:
-`SIGNOFF PASS wfm_tile: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, with the flow files of commit 86db6d7.
-R28 was built in a clean clone and resumed by the stage stamps across three
-commits (synthesis to the clock trees at 7616ccc, routing at 2659586, the
-ECO stage and sign-off at 86db6d7). The tree stage of those commits placed
-the divider cells in an order that followed memory addresses, so R28's tree
-is one of several that 86db6d7 can build (design review, finding CR-5).
-Every own check of R28 passes except the timing model's six clk_ring port
-arcs, 14.0 ps off flat timing at SS against a 10 ps tolerance.
-
-The flow has changed since R28, and main has not yet been signed off:
-
-- 62ff286 added a buffer at the clk_ring pin, a root balance that can delay
-  two roots at once, and a repeatable tree stage. Run R29, the first
-  uninterrupted `make signoff THREADS=8` of one commit (62ff286), gave
-  `SIGNOFF FAIL wfm_tile (not signed off): 27 passed; failed: electrical`.
-  Its timing model check passed (-8.0 ps at SS, -3.1 ps at FF), its
-  insertion check failed (clk_core 356.0 ps against 350), and one tie net
-  read 322.3 ps of slew against 320 (runs/r29_clean_build.rst).
-- 3fcf9f2 and 6f71634 fix both causes: the ring mux stands west of the
-  root, away from the spine feed, and every tie load has a tie cell of its
-  own. No whole run of these commits had finished when this was written.
+**Sign-off passes on an uninterrupted clean build.** Run R30, a
+`make signoff THREADS=8` of commit 6f71634 from a clean clone with an empty
+build folder, gave `SIGNOFF PASS wfm_tile: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`, and the table below comes
+from that run. Every own check passes except clk_core's insertion delay,
+351.6 ps at SS against 350 ps (signoff/pending). The clock check first
+stopped in R30 on a pattern that also matched tie cells; its figures come
+from the same database with the corrected script of ee84ada
+(runs/r30_clean_build.rst). Later commits change documents, run records,
+pictures and signoff/pending only.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R28 |
-| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R28 |
+| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R30 |
+| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R30 |
 | refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model |
-| bench, coverage, mutants | all pass | pass; mutants 29 of 30 (96.7 %), 98.0 % of branches; survivor 31 proved to change no output | R28; `make ci` |
-| cells after routing, taps and fill aside | about 50,000 planned | 56,476 (15,857 buffers, 9,193 of them for hold) | R28 |
-| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R28 |
-| setup WNS, signoff | 0 | +47.4 ps SS, +198.6 TT, +245.8 FF | R28 |
-| hold WNS, signoff, func and shift | 0 | +17.2 ps SS, +10.1 TT, +5.1 FF in both modes | R28 |
-| skew inside each clock | 80 ps | 57.4 ps (scan_clk, shift SS); 42.7 clk_core, 39.0 clk_half, 19.1 clk_quarter, 19.2 clk_ring in func SS; own check | R28 |
-| launch and capture spread, worst pair | 80 ps | 46.3 ps (clk_quarter to clk_half, func SS), 44.8 clk_core to clk_half; own check | R28 |
-| insertion delay, SS | 350 / 420 ps | 339.1 clk_core, 353.4 clk_half, 312.3 clk_quarter; own check | R28 |
-| clock-pin slew, TT | 60 ps | 32.5 ps | R28 |
-| port skew | 50 to 500 ps by clock | at most 19.4 ps (clk_half, bar 100); scan_clk 29.9 ps against 500 | R28 |
-| slew limit, SS | 320 ps | 0 pins over, worst 276.1 ps | R28 |
-| static IR drop | 2.5 % per rail | 1.28 % VDD, 1.76 % VSS | R28 |
-| detailed route markers | 0 | 0 | R28 |
-| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R28 |
-| crossings, equivalence, gate simulation | pass | pass | R28 |
-| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,055 flops; phase on the RTL and on the final netlist, seeds 1 to 4 | R28 |
-| SLVT share | at most 25 % | 1.9 % | R28 |
-| timing model against flat timing | 10 ps | -14.0 ps SS and -10.3 ps FF on the clk_ring arcs (6 and 3 of 102 arcs over), own check fails; the synchronous clocks' arcs within 10 ps | R28 |
-| power, TT workload | reported | 80.5 mW | R28 |
+| bench, coverage, mutants | all pass | pass; mutants 29 of 30 (96.7 %), 98.0 % of branches; survivor 31 proved to change no output | R30; `make ci` |
+| cells after routing, taps and fill aside | about 50,000 planned | 55,501 (14,882 buffers, 8,113 of them HB hold buffers) | R30 |
+| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R30 |
+| setup WNS, signoff | 0 | +22.1 ps SS, +197.4 TT, +244.1 FF | R30 |
+| hold WNS, signoff, func and shift | 0 | +12.0 ps SS (shift +12.6), +9.2 TT, +4.4 FF | R30 |
+| skew inside each clock | 80 ps | 60.2 ps (scan_clk, shift SS); 55.1 clk_core, 30.6 clk_half, 23.5 clk_quarter, 19.1 clk_ring in func SS; own check | R30 |
+| launch and capture spread, worst pair | 80 ps | 45.0 ps (clk_half to clk_core, shift SS); own check | R30 |
+| insertion delay, SS | 350 / 420 ps | 351.6 clk_core (misses by 1.6 ps), 355.8 clk_half, 323.8 clk_quarter; own check | R30 |
+| clock-pin slew, TT | 60 ps | 32.3 ps | R30 |
+| port skew | 50 to 500 ps by clock | at most 18.7 ps (clk_half, bar 100); scan_clk 31.9 ps against 500 | R30 |
+| slew limit, SS | 320 ps | 0 pins over, worst 265.8 ps | R30 |
+| static IR drop | 2.5 % per rail | 1.28 % VDD, 1.74 % VSS | R30 |
+| detailed route markers | 0 | 0 | R30 |
+| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R30 |
+| crossings, equivalence, gate simulation | pass | pass | R30 |
+| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,055 flops; phase on the RTL and on the final netlist, seeds 1 to 4 | R30 |
+| SLVT share | at most 25 % | 1.9 % | R30 |
+| timing model against flat timing | 10 ps | -8.1 ps SS and -3.2 ps FF (ring_in arcs), 0 of 102 arcs over; own check | R30 |
+| power, TT workload | reported | 80.5 mW | R30 |
 
 runs/ holds the table of all runs and a record of each that decided
-something; runs/signoff.csv holds the figures that R28 recorded. Paths
+something; runs/signoff.csv holds the figures that R30 recorded. Paths
 through the SRAMs are estimates, since their timing views are typical only.
 
 ### Closed
 
 - Specification, interface specification, integration notes, the design
-  reviews of the plan, of the clock trees and of the shift-mode test legs
-  (doc/), and the release note of release 1.0.
+  reviews of the plan, of the clock trees, of the shift-mode test legs and
+  of the clock roots (doc/), and the release note of release 1.0.
+- A repeatable build: the clean `make signoff` of R30 ran uninterrupted,
+  and the tree stage gives the same tree from the same placement.
+- A buffer at the clk_ring pin, so the timing model passes on every
+  sampled arc, and a tie cell for each tie load.
 - Reference model, full RTL at D = 6 (frozen), the testbench with a
   test-mode phase, ring response latency and urgent-request checks,
   coverage and mutants; sign-off's design, bench, coverage, mutants, equiv,
@@ -91,7 +82,7 @@ through the SRAMs are estimates, since their timing views are typical only.
 - Shift timing of the FIFO slot registers: the flow holds the clock gates'
   test enables at 0 in shift, as sign-off times them (flow/shift_gates.tcl).
 - An ECO stage in two rounds on the routed database (flow/eco.tcl,
-  eco_apply.tcl, eco_legs.tcl, eco_route.tcl). It swaps the 27 clock root
+  eco_apply.tcl, eco_legs.tcl, eco_route.tcl). It swaps the 28 clock root
   cells to SLVT, moves the clock muxes' test legs so that all scan_clk sinks
   fall within 60 ps, repairs hold at FF in both modes and slew at SS without
   the hold buffers, routes the changed and marker nets again, and repeats the
@@ -103,13 +94,15 @@ through the SRAMs are estimates, since their timing views are typical only.
 
 ### Open
 
-- The own timing model check fails on the clk_ring port arcs (-14.0 ps at
-  SS). The model's clock tree arcs are scalars from an ideal edge, and the
-  SLVT ring mux added about 4 ps to a 10 ps difference (R28 record). The
-  remedies, keeping the ring mux in LVT or writing the clock arcs as tables
-  over input transition, were not run.
-- No uninterrupted `make signoff` of one commit. R28 was resumed by stamps
-  across commits whose earlier stages have equal inputs.
+- clk_core's insertion delay misses by 1.6 ps (351.6 ps at SS). Global
+  routing gave the spine feed's east branch 61 um of M4, although clock nets
+  are given M5 to M7 (R30 record). The root nets need a layer range that
+  holds, or routing ahead of the signal nets.
+- The root balance's cap can let a root pass the latest by up to 10 ps, and
+  the divider cells are placed by name rather than by connection (design
+  review, findings CR-1, CR-2 and CR-6).
+- The timing model's ring clock is up to 8.1 ps early at SS against flat
+  timing with a BUFx2 driver, inside the 10 ps tolerance (finding CR-4).
 - The tree stage balances the roots with LVT cells that the ECO then swaps
   (design review CT-1 and CT-2), and the test legs are balanced only in the
   ECO, after routing's shift hold repair put 702 hold buffers on the slot to
@@ -117,13 +110,15 @@ through the SRAMs are estimates, since their timing views are typical only.
   review are open, among them a prediction that ignores tap loading (CL-1)
   and a first ECO round that reads parasitics from before the legs move
   (CL-2).
-- 9,193 hold buffers, most of them on scan paths at FF, because the chains
+- 8,113 hold buffers (R30), most of them on scan paths at FF, because the chains
   are stitched before the trees exist (design review CT-5).
 - Routing's electrical repair can still choose the HB hold buffers, which
   the ECO now keeps out of its own repair.
 - Design review findings CT-4, CT-6, CT-7 and CT-9 to CT-11.
 - div_sync still has its sampling register on the clock root, with a
-  timing offset in the sign-off configuration.
+  timing offset in the sign-off configuration. A port register on the core
+  tree is prepared on the branch div-sync-port (`make ci` passes there), and
+  no physical run has been made of it.
 - The abstract blocks every layer over the whole tile, so the chip cannot
   route over it (integration notes, section Keep-outs).
 
@@ -170,5 +165,5 @@ at `$FLOW_HOME`.
 writes from the GDS (`build/flow/6_final.png`, flow/picture.py), and
 `doc/images/wfm_tile_readme.png` the small picture
 (`build/flow/6_final_readme.png`, flow/picture_readme.tcl and .py), both from
-run R28. `doc/images/wfm_tile_place.png` is written by `make picture-place`
+run R30. `doc/images/wfm_tile_place.png` is written by `make picture-place`
 from a placed database (run R08).
