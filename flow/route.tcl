@@ -45,14 +45,66 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 # is in place.
 read_mode $mode
 
+# CLOCK LAYERS
+# The clock nets that drive no register (the tree's spine, trunk and tap
+# nets) are given M5 to M7. A full global route keeps them there. An
+# incremental route that rips up many nets does not: in run R30 the one that
+# followed the first electrical repair rerouted about 20,000 nets and put
+# 92 um of the clk_core spine feed on M4, and the latest clk_core sink missed
+# its insertion target by 1.6 ps. The FIFO slot clock nets, from a clock gate
+# to its leaf buffers, take M4 in the full route as well. This lists the
+# clock nets without a register load that have a global route guide longer
+# than two routing cells below the clock layers (a pin's via stack is one).
+proc clock_nets_below_layers {} {
+  set block [ord::get_db_block]
+  set bottom [[[ord::get_db_tech] findLayer $::clock_layer_bottom] getRoutingLevel]
+  set limit [expr {round(1.2 * [$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+        set leaf 1
+        break
+      }
+    }
+    if {$leaf} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getRoutingLevel] < $bottom && max([$box dx], [$box dy]) > $limit} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # One repair step: the nets that repair and legalisation change are routed
 # again (incremental global route), so that the other routes, which the
-# repair was judged on, stay as they were.
+# repair was judged on, stay as they were. Should that route move a clock net
+# below the clock layers, all nets are routed again.
 proc repair_step {mode name body} {
+  set below [clock_nets_below_layers]
   global_route -start_incremental
   uplevel 1 $body
   detailed_placement
   global_route -end_incremental -congestion_report_file $::flow_dir/reports/6_1_congestion_$name.rpt
+  set moved {}
+  foreach net [clock_nets_below_layers] {
+    if {$net ni $below} {
+      lappend moved $net
+    }
+  }
+  if {[llength $moved]} {
+    puts "route: the incremental route of $name put [llength $moved] clock nets below $::clock_layer_bottom ([join $moved {, }]); all nets are routed again"
+    global_route -congestion_report_file $::flow_dir/reports/6_1_congestion_${name}_full.rpt
+  }
   estimate_parasitics -global_routing
   read_mode $mode
   stage_report 6_1_$name
@@ -76,11 +128,19 @@ switch $pass {
     stage_report 6_1_grt_before_repair
 
     # REPAIR AT SS
-    # Electrical repair runs once on the routes. Setup and hold are then
+    # Electrical repair runs once on the routes, and all nets are then routed
+    # again, since it changes about a hundred nets and an incremental route
+    # of them rips up many more (see CLOCK LAYERS). Setup and hold are then
     # repaired while either is missed, two rounds at most.
-    repair_step $mode slow_design {
-      repair_electrical $::mode
+    repair_electrical $mode
+    detailed_placement
+    if {[catch {global_route -congestion_report_file $flow_dir/reports/6_1_congestion_slow_design.rpt} message]} {
+      write_db $flow_dir/6_1_grt_failed.odb
+      error "global route after electrical repair: $message"
     }
+    estimate_parasitics -global_routing
+    read_mode $mode
+    stage_report 6_1_slow_design
     for {set round 1} {$round <= 2} {incr round} {
       if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
         break
