@@ -5,10 +5,10 @@ The chip carries four ``wfm_tile`` instances. Each is a hard block of
 220.428 x 169.560 um, built flat in the ASAP7 kit, with signals on M7 and below
 and its supply pins on M8 and M9. Ports, protocols and reset behaviour are
 defined in the interface specification. Figures below come from run R28
-(flow files of commit 86db6d7) unless another run is named. Run R30, a clean
-build of 6f71634, also ended with ``SIGNOFF PASS``; its clk_core insertion
-is 351.6 ps at SS, 1.6 ps over the target (signoff/pending), and its timing
-model is within 10 ps on every sampled arc (section Timing model).
+(flow files of commit 86db6d7) unless another run is named. Run R31, a clean
+build of b6aaed5, ended with ``SIGNOFF PASS`` and every clock target met
+(clk_core insertion 334.8 ps at SS), and its timing model is within 10 ps on
+every sampled arc (section Timing model).
 
 Tiles on the chip
 -----------------
@@ -86,16 +86,16 @@ own check of the last whole run, which reports the latest clock sink,
 measured from the tile's clock pin on the routed database:
 
 ===========  ======  =========  =========
-clock        target  R28 at SS  R28 at FF
+clock        target  R31 at SS  R31 at FF
 ===========  ======  =========  =========
-clk_core     350 ps  339.1 ps   231.0 ps
-clk_half     420 ps  353.4 ps   229.2 ps
-clk_quarter  420 ps  312.3 ps   204.7 ps
+clk_core     350 ps  334.8 ps   223.5 ps
+clk_half     420 ps  351.3 ps   229.2 ps
+clk_quarter  420 ps  318.3 ps   209.6 ps
 ===========  ======  =========  =========
 
-The mean arrivals that the port budgets count from are 317 ps (clk_core),
-334 ps (clk_half), 298 ps (clk_quarter) and 280 ps (clk_ring) at SS, and
-206, 218, 199 and 188 ps at FF (R28, sign-off's clocks check). They are 20 to
+The mean arrivals that the port budgets count from are 312 ps (clk_core),
+332 ps (clk_half), 302 ps (clk_quarter) and 272 ps (clk_ring) at SS, and
+201, 218, 202 and 191 ps at FF (R31, sign-off's clocks check). They are 20 to
 35 ps earlier than in R22, because the ECO swaps the clock root cells to
 SLVT.
 

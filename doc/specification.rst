@@ -623,6 +623,13 @@ minimum width, so double width cannot pass the router's rules. With double
 spacing on every clock net, a whole build stopped in global-route repair on
 an edge whose usage had wrapped below zero (GRT-0228, run R20).
 
+The router keeps clock nets on M5 to M7 in a full global route, but an
+incremental route that rips up many nets does not. In run R30 the one after
+the first electrical repair put 92 um of the clk_core spine feed on M4, and
+clk_core's insertion rose past its target. All nets are therefore routed
+again after that repair, and after any later repair step whose incremental
+route moves a clock net above the leaves below M5 (run R31).
+
 Scan
 ----
 

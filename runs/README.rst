@@ -322,6 +322,36 @@ run follows the table.
      - DRC, LVS and routing pass; 0 markers
      - 55,501 (14,882 buffers)
      - 9,440.8
+   * - R31 clean build, clock layers kept
+     - b6aaed5, uninterrupted
+     - sign-off, SIGNOFF PASS, every own check passes
+     - +42.0
+     - 0
+     - +3.9 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 56,034 (15,415 buffers)
+     - 9,489.6
+   * - R32 div_sync port register
+     - 4e1fc7e (branch div-sync-port), clean clone
+     - global route, stopped by GRT-0116 in the first repair round
+     - -108.5 after electrical repair
+     - -1,235.0
+     - -23.9
+     - 0 after 11 extra iterations
+     - -
+     - -
+     - -
+   * - R33 div_sync port register, new root balance
+     - 5ee3869 (branch div-sync-port), clean clone
+     - global route, stopped by hand in the pass
+     - -436.7 before repair
+     - -80,453.7
+     - -28.6
+     - 0 after 10 extra iterations
+     - -
+     - -
+     - -
 
 The release run of R22 read the pending list of 3d22c0c, so ir and clocks
 failed there on their stale rows as in R22 itself; with --release every

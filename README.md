@@ -11,51 +11,48 @@ result bus passes through in two clk_core stages.
 
 ![layout: macro band, cells and clock trees](doc/images/wfm_tile_readme.png)
 
-The tile after routing (run R30): the ten SRAM macros in the band across the
+The tile after routing (run R31): the ten SRAM macros in the band across the
 middle, the placed cells shaded by density, and each clock's tree drawn from
 driver to the buffers it feeds (not the routed wires). The full routed view
 is doc/images/wfm_tile_routed.png.
 
 ## Status
 
-**Sign-off passes on an uninterrupted clean build.** Run R30, a
-`make signoff THREADS=8` of commit 6f71634 from a clean clone with an empty
-build folder, gave `SIGNOFF PASS wfm_tile: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`, and the table below comes
-from that run. Every own check passes except clk_core's insertion delay,
-351.6 ps at SS against 350 ps (signoff/pending). The clock check first
-stopped in R30 on a pattern that also matched tie cells; its figures come
-from the same database with the corrected script of ee84ada
-(runs/r30_clean_build.rst). Later commits change documents, run records,
-pictures and signoff/pending only.
+**Sign-off passes, and so does every own check, on an uninterrupted clean
+build.** Run R31, a `make signoff THREADS=7` of commit b6aaed5 from a clean
+clone with an empty build folder, gave `SIGNOFF PASS wfm_tile: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`. The
+project's own checks all passed in the same run, and the table below comes
+from it. Later commits change documents, run records and pictures only.
+signoff/pending is empty.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R30 |
-| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R30 |
+| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R31 |
+| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R31 |
 | refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model |
-| bench, coverage, mutants | all pass | pass; mutants 29 of 30 (96.7 %), 98.0 % of branches; survivor 31 proved to change no output | R30; `make ci` |
-| cells after routing, taps and fill aside | about 50,000 planned | 55,501 (14,882 buffers, 8,113 of them HB hold buffers) | R30 |
-| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R30 |
-| setup WNS, signoff | 0 | +22.1 ps SS, +197.4 TT, +244.1 FF | R30 |
-| hold WNS, signoff, func and shift | 0 | +12.0 ps SS (shift +12.6), +9.2 TT, +4.4 FF | R30 |
-| skew inside each clock | 80 ps | 60.2 ps (scan_clk, shift SS); 55.1 clk_core, 30.6 clk_half, 23.5 clk_quarter, 19.1 clk_ring in func SS; own check | R30 |
-| launch and capture spread, worst pair | 80 ps | 45.0 ps (clk_half to clk_core, shift SS); own check | R30 |
-| insertion delay, SS | 350 / 420 ps | 351.6 clk_core (misses by 1.6 ps), 355.8 clk_half, 323.8 clk_quarter; own check | R30 |
-| clock-pin slew, TT | 60 ps | 32.3 ps | R30 |
-| port skew | 50 to 500 ps by clock | at most 18.7 ps (clk_half, bar 100); scan_clk 31.9 ps against 500 | R30 |
-| slew limit, SS | 320 ps | 0 pins over, worst 265.8 ps | R30 |
-| static IR drop | 2.5 % per rail | 1.28 % VDD, 1.74 % VSS | R30 |
-| detailed route markers | 0 | 0 | R30 |
-| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R30 |
-| crossings, equivalence, gate simulation | pass | pass | R30 |
-| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,055 flops; phase on the RTL and on the final netlist, seeds 1 to 4 | R30 |
-| SLVT share | at most 25 % | 1.9 % | R30 |
-| timing model against flat timing | 10 ps | -8.1 ps SS and -3.2 ps FF (ring_in arcs), 0 of 102 arcs over; own check | R30 |
-| power, TT workload | reported | 80.5 mW | R30 |
+| bench, coverage, mutants | all pass | pass; sign-off's mutants 30 of 30, 100 % of lines and 98.0 % of branches; own mutants 29 of 30, survivor 31 proved to change no output | R31; `make ci` |
+| cells after routing, taps and fill aside | about 50,000 planned | 56,034 (15,415 buffers, 8,770 of them HB hold buffers) | R31 |
+| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R31 |
+| setup WNS, signoff | 0 | +42.0 ps SS, +206.0 TT, +252.8 FF | R31 |
+| hold WNS, signoff, func and shift | 0 | +17.9 ps SS, +9.8 TT, +3.9 FF, the same in shift | R31 |
+| skew inside each clock | 80 ps | 62.0 ps (scan_clk, shift SS); 43.0 clk_core, 30.6 clk_half, 22.9 clk_quarter, 20.3 clk_ring in func SS; own check | R31 |
+| launch and capture spread, worst pair | 80 ps | 49.9 ps (clk_core to clk_half, shift SS); own check | R31 |
+| insertion delay, SS | 350 / 420 ps | 334.8 clk_core, 351.3 clk_half, 318.3 clk_quarter; own check | R31 |
+| clock-pin slew, TT | 60 ps | 34.1 ps | R31 |
+| port skew | 50 to 500 ps by clock | at most 19.2 ps (clk_half, bar 100); scan_clk 38.8 ps against 500 | R31 |
+| slew limit, SS | 320 ps | 0 pins over, worst 255.1 ps | R31 |
+| static IR drop | 2.5 % per rail | 1.29 % VDD, 1.76 % VSS | R31 |
+| detailed route markers | 0 | 0 | R31 |
+| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R31 |
+| crossings, equivalence, gate simulation | pass | pass | R31 |
+| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,055 flops; phase on the RTL and on the final netlist, seeds 1 to 4 | R31 |
+| SLVT share | at most 25 % | 1.9 % | R31 |
+| timing model against flat timing | 10 ps | -7.8 ps SS and -3.1 ps FF (ring_in arcs), 0 of 102 arcs over; own check | R31 |
+| power, TT workload | reported | 80.5 mW | R31 |
 
 runs/ holds the table of all runs and a record of each that decided
-something; runs/signoff.csv holds the figures that R30 recorded. Paths
+something; runs/signoff.csv holds the figures that R31 recorded. Paths
 through the SRAMs are estimates, since their timing views are typical only.
 
 ### Closed
@@ -63,8 +60,12 @@ through the SRAMs are estimates, since their timing views are typical only.
 - Specification, interface specification, integration notes, the design
   reviews of the plan, of the clock trees, of the shift-mode test legs and
   of the clock roots (doc/), and the release note of release 1.0.
-- A repeatable build: the clean `make signoff` of R30 ran uninterrupted,
+- A repeatable build: the clean `make signoff` of R31 ran uninterrupted,
   and the tree stage gives the same tree from the same placement.
+- Clock nets above the leaves stay on M5 to M7 through global routing's
+  repair: all nets are routed again after the first electrical repair, and
+  after any repair step whose incremental route moves one of them lower.
+  This took clk_core's insertion from 351.6 ps (R30) to 334.8 ps (R31).
 - A buffer at the clk_ring pin, so the timing model passes on every
   sampled arc, and a tie cell for each tie load.
 - Reference model, full RTL at D = 6 (frozen), the testbench with a
@@ -94,15 +95,13 @@ through the SRAMs are estimates, since their timing views are typical only.
 
 ### Open
 
-- clk_core's insertion delay misses by 1.6 ps (351.6 ps at SS). Global
-  routing gave the spine feed's east branch 61 um of M4, although clock nets
-  are given M5 to M7 (R30 record). The root nets need a layer range that
-  holds, or routing ahead of the signal nets.
 - The root balance's cap can let a root pass the latest by up to 10 ps, and
   the divider cells are placed by name rather than by connection (design
-  review, findings CR-1, CR-2 and CR-6).
-- The timing model's ring clock is up to 8.1 ps early at SS against flat
-  timing with a BUFx2 driver, inside the 10 ps tolerance (finding CR-4).
+  review, findings CR-1, CR-2 and CR-6). A rule that caps at the first
+  round's latest root and prefers one step is on the branch div-sync-port,
+  tried at the tree stage only.
+- The timing model's ring clock is up to 7.8 ps early at SS against flat
+  timing with a BUFx2 driver (R31), inside the 10 ps tolerance (finding CR-4).
 - The tree stage balances the roots with LVT cells that the ECO then swaps
   (design review CT-1 and CT-2), and the test legs are balanced only in the
   ECO, after routing's shift hold repair put 702 hold buffers on the slot to
@@ -110,19 +109,25 @@ through the SRAMs are estimates, since their timing views are typical only.
   review are open, among them a prediction that ignores tap loading (CL-1)
   and a first ECO round that reads parasitics from before the legs move
   (CL-2).
-- 8,113 hold buffers (R30), most of them on scan paths at FF, because the chains
+- 8,770 hold buffers (R31), most of them on scan paths at FF, because the chains
   are stitched before the trees exist (design review CT-5).
 - Routing's electrical repair can still choose the HB hold buffers, which
   the ECO now keeps out of its own repair.
 - Design review findings CT-4, CT-6, CT-7 and CT-9 to CT-11.
 - div_sync still has its sampling register on the clock root, with a
-  timing offset in the sign-off configuration. A port register on the core
-  tree is prepared on the branch div-sync-port (`make ci` passes there), and
-  no physical run has been made of it.
+  timing offset in the sign-off configuration. The branch div-sync-port
+  adds a port register on the core tree, with its design review (DS-1 to
+  DS-6) and interface rules, and `make ci` passes there. Its two clean
+  builds (R32, R33) stopped in global routing: the new placement leaves
+  overflow among the clock root cells in the bottom row of routing cells,
+  and the router detours the clock root nets around it.
 - The abstract blocks every layer over the whole tile, so the chip cannot
   route over it (integration notes, section Keep-outs).
+- Why an incremental global route that rips up many nets leaves the clock
+  layer range is not known; the flow detects it from the route guides and
+  routes all nets again (R31 record).
 
-signoff/pending lists each miss with its figure.
+signoff/pending lists each miss with its figure; after R31 it has none.
 
 ## Using it
 
@@ -165,5 +170,5 @@ at `$FLOW_HOME`.
 writes from the GDS (`build/flow/6_final.png`, flow/picture.py), and
 `doc/images/wfm_tile_readme.png` the small picture
 (`build/flow/6_final_readme.png`, flow/picture_readme.tcl and .py), both from
-run R30. `doc/images/wfm_tile_place.png` is written by `make picture-place`
+run R31. `doc/images/wfm_tile_place.png` is written by `make picture-place`
 from a placed database (run R08).
