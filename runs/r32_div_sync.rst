@@ -71,8 +71,42 @@ shows a usage of 200 against a capacity of 16 or 17::
 R31's placement shows the same kind of entry at iterations 2 and 3, on a
 test-leg net, and clears it by iteration 4. On R33's placement two such
 gcells remain at iteration 10, and the router meets them by detouring the
-clock root nets. The next step is to find what gives one clock net that
-usage in the bottom row, and then to keep the root cells off it.
+clock root nets.
+
+A scratch trial on R33's tree database moved the 337 cells in the bottom
+11 rows between x = 80 and 125 um, the clock root cells among them, 4.3 um
+north, legalized them and routed again. The router then needed 5 extra
+iterations, no overflow was left in the bottom rows after the third, and
+the clock roots came back to R31's lengths (clk_ring root 196.6 um of
+guides). On those routes, before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first global route, SS
+     - R33
+     - root cells moved north
+   * - setup WNS / TNS
+     - -436.7 / -80,453.7 ps
+     - +24.1 / 0 ps
+   * - hold WNS
+     - -28.6 ps
+     - -8.3 ps
+   * - clk_core mean / max
+     - 363.3 / 379.6 ps
+     - 363.4 / 390.4 ps
+   * - clk_half mean / max
+     - 416.0 / 446.2 ps
+     - 396.0 / 415.0 ps
+   * - clk_ring mean
+     - 404.0 ps
+     - 353.2 ps
+
+The trees were not balanced again after the move, which explains part of
+clk_core's later maximum. What gives one clock net that usage in the bottom
+row was not found. The next step is a tree stage that builds the roots
+clear of the bottom rows, judged at the tree stage and on the first global
+route before a whole build.
 
 Not checked
 -----------
