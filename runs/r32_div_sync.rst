@@ -103,10 +103,18 @@ guides). On those routes, before any repair:
      - 353.2 ps
 
 The trees were not balanced again after the move, which explains part of
-clk_core's later maximum. What gives one clock net that usage in the bottom
-row was not found. The next step is a tree stage that builds the roots
-clear of the bottom rows, judged at the tree stage and on the first global
-route before a whole build.
+clk_core's later maximum.
+
+A second trial built the trees again from R33's placement with only the
+root cells (root buffers, divider cells and clock muxes) placed 5.4 um
+north of the edge instead of 1.0 um. That did not help: the router again
+needed 10 extra iterations, a clk_core trunk net now showed the usage of
+200 at the same place (x = 92 um, bottom row), and the first routes read
+-218.6 ps of setup with clk_half's maximum at 439.1 ps. So the root cells
+are not the cause. What the first trial moved besides them, cells in the
+bottom rows between x = 80 and 125 um, and what gives a clock net that
+usage there, was not found. That is the next step, judged on the first
+global route before a whole build.
 
 Not checked
 -----------

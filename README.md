@@ -120,9 +120,10 @@ through the SRAMs are estimates, since their timing views are typical only.
   DS-6) and interface rules, and `make ci` passes there. Its two clean
   builds (R32, R33) stopped in global routing: the new placement leaves
   overflow among the clock root cells in the bottom row of routing cells,
-  and the router detours the clock root nets around it. With the root
-  cells moved off the bottom rows in a scratch trial, that overflow went
-  and setup on the first routes rose from -436.7 to +24.1 ps (R33 record).
+  and the router detours the clock root nets around it. With every cell
+  of the bottom rows near the root moved north in a scratch trial, that
+  overflow went and setup on the first routes rose from -436.7 to
+  +24.1 ps; moving the root cells alone did not help (R33 record).
 - The abstract blocks every layer over the whole tile, so the chip cannot
   route over it (integration notes, section Keep-outs).
 - Why an incremental global route that rips up many nets leaves the clock
