@@ -39,9 +39,9 @@ Pins
 
 flow/floorplan.tcl spreads the pins of each group evenly over its span, and
 they take the listed layers in turn. The macro band lies at y 43.2 to
-127.2 um (R18). Each pin is 0.192 um deep and 0.032 um wide. The abstract LEF
-written from R18's final database matches that database's DEF in all 1,236
-signal pins, by layer and position.
+127.2 um (R18). Each pin is 0.192 um deep and 0.032 um wide. The own abstract check
+compares the abstract LEF with the final DEF in every build, and in R34 all
+1,236 signal pins matched by layer and rectangle (section Keep-outs).
 
 ======  ================  ======  ====  =====  ==========================================
 edge    span (um)         layers  pins  pitch  ports, in order
@@ -192,10 +192,55 @@ workload, 62.2 mW of it in the SRAMs (R22).
 Keep-outs
 ---------
 
-The abstract LEF is written with ``write_abstract_lef -bloat_occupied_layers``.
-The abstract blocks the whole outline on M1 to M9 and on the six Vt
-implant layers. The chip places no cell and routes no wire over the tile, and
-its power grid joins the M8 and M9 pins rather than passing over them.
+The tile uses M1 to M7 for cells and signals and keeps M8 and M9 for its
+supply straps. Over the tile the chip may do the following, and nothing
+else:
+
+* M1 to M7 and the six Vt implant layers: nothing. No cell is placed over
+  the tile and no wire crosses it on these layers.
+* M8: only the chip's own M8 supply straps, and only where they lie exactly
+  on the tile's M8 straps with the same net. The tile's M7 carries clock
+  trunks and signal wires directly below, and its parasitics hold no
+  coupling to wires above it, so the chip routes no signal on M8 over the
+  tile.
+* M9: the chip's M9 supply straps on the tile's M9 straps, with the same
+  net, and chip signals in the channels between the strap pairs (17.4 um
+  wide), at the kit's spacing from the straps. The tile's views hold no
+  coupling from such wires to its M7 wires two layers below. A chip that
+  needs it extracts those wires flat over the tile's DEF.
+
+The straps, measured from the tile's origin in orientation R0 by the own
+abstract check of R34:
+
+=====  ===  ==========  ==========  ==========  ============  =====  ====================
+layer  net  direction   width (um)  pitch (um)  first centre  count  extent (um)
+=====  ===  ==========  ==========  ==========  ============  =====  ====================
+M8     VSS  horizontal  1.6         10.8        y 6.77        15     x 0 to 220.428
+M8     VDD  horizontal  1.6         10.8        y 9.37        15     x 0 to 220.428
+M9     VSS  vertical    1.6         21.6        x 1.0         11     y 0.261 to 169.299
+M9     VDD  vertical    1.6         21.6        x 3.6         11     y 0.261 to 169.299
+=====  ===  ==========  ==========  ==========  ============  =====  ====================
+
+To join them, the chip's M9 grid over a tile at (X, Y) has straps of 1.6 um
+at a pitch of 21.6 um, VSS centred at X + 1.0 um and VDD at X + 3.6 um, and
+lands on all 22 of them. Its M8 straps over the tile, if any, are 1.6 um
+wide with VSS centred at Y + 6.77 um and VDD at Y + 9.37 um, at a pitch of
+10.8 um. The tile is 169.56 um high, which is not a whole number of M8
+pitches, so tiles in one column share an M8 grid only where their origins
+lie a multiple of 10.8 um apart (172.8 um with a 3.24 um channel, for
+example).
+
+The abstract LEF matches this statement. ``write_abstract_lef
+-bloat_occupied_layers`` blocks every layer that the tile uses over the
+whole outline, and flow/abstract_keepouts.py then replaces the M8
+obstruction by the 31 bands between the straps and removes the M9
+obstruction. The straps are pins of VDD and VSS on both layers. The own
+abstract check (scripts/check_abstract.py, ``make own-checks``) compares the
+LEF with the final DEF: the obstructions by layer, the strap pins with the
+DEF's supply wiring, no signal metal on M8 or M9, and every signal pin by
+layer and rectangle. It fails on an M9 obstruction over the outline, as
+release 1.0's abstract had, and on a strap moved by 0.2 um
+(``make own-checks-negative``).
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # One session a corner or mode (VIEW_PASS), so that each timing model and SPEF
 # carries the delays of its own corner:
-#   SS     abstract LEF, SPEF, max and min Liberty models and the func SDC
+#   SS     abstract LEF (keep-outs by flow/abstract_keepouts.py), SPEF, max and min Liberty models and the func SDC
 #   FF     SPEF, max and min Liberty models
 #   shift  the shift SDC, on the SS parasitics
 source flow/settings.tcl
@@ -16,8 +16,12 @@ read_db $flow_dir/6_final.odb
 
 # ABSTRACT
 # Written ahead of extraction, which drops the router's patches in memory.
+# OpenROAD blocks every occupied layer over the whole outline;
+# flow/abstract_keepouts.py then opens M8 on the supply straps and M9 beside
+# them (integration notes, section Keep-outs).
 if {$pass eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/wfm_tile.lef
+  write_abstract_lef -bloat_occupied_layers $flow_dir/7_abstract_bloated.lef
+  puts [exec python3 flow/abstract_keepouts.py $flow_dir/7_abstract_bloated.lef $views/wfm_tile.lef]
 }
 
 # PARASITICS

@@ -79,7 +79,7 @@ VIEWS := $(FLOW_DIR)/views
 
 views: $(VIEWS)/wfm_tile.gds
 
-$(VIEWS)/wfm_tile.gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb flow/views.tcl flow/timing_model.tcl $(BACKEND_SCRIPTS)
+$(VIEWS)/wfm_tile.gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb flow/views.tcl flow/abstract_keepouts.py flow/timing_model.tcl $(BACKEND_SCRIPTS)
 	@mkdir -p $(LOGS) $(VIEWS)
 	for pass in SS FF shift; do \
 	  VIEW_PASS=$$pass timeout $(TIMEOUT) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/7_views_$$pass.log; \

@@ -3,7 +3,7 @@
 # prints one PASS or FAIL line with its figure, and own-checks fails when any
 # of them fails or gives no verdict.
 OWN_DIR ?= $(FLOW_DIR)/own_checks
-OWN_CHECKS := clock-skew crossing-spread insertion-delay slvt-share four-state scan-shift
+OWN_CHECKS := clock-skew crossing-spread insertion-delay slvt-share four-state scan-shift abstract
 OWN_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 OWN_MODES := func shift
 OWN_CORNERS := SS FF
@@ -115,6 +115,14 @@ own-scan-shift:
 	   { echo "FAIL scan_shift: no netlist from $(OWN_SCAN_DB), see $(OWN_DIR)/scan/netlist.log"; exit 1; }; \
 	   scripts/scan_shift.sh $(OWN_SCAN_NETLIST) $(OWN_CHAIN_REPORT) $(OWN_DIR)/scan; } | tee $(OWN_VERDICTS)/scan_shift.txt
 
+# ABSTRACT
+# The abstract LEF of the views against the routed DEF. make signoff-run
+# writes the views ahead of the own checks; where they are missing, the check
+# fails on the missing file.
+own-abstract:
+	@mkdir -p $(OWN_VERDICTS)
+	@python3 scripts/check_abstract.py $(OWN_VIEWS)/wfm_tile.lef $(FLOW_DIR)/6_final.def | tee $(OWN_VERDICTS)/abstract.txt
+
 # BAD INPUTS
 # Each check is run on a copy of its input with a planted fault from
 # tests/cases/, and must fail on that fault. The clock cases are judged in
@@ -127,11 +135,11 @@ own-checks-negative:
 	@rm -rf $(OWN_CASES_DIR)
 	@mkdir -p $(OWN_CASES_DIR)
 	@$(MAKE) --no-print-directory -k own-negative-clocks own-negative-slvt own-negative-four-state own-negative-scan \
-	  own-negative-clock-phase own-negative-timing-model own-negative-timing-model-min \
+	  own-negative-clock-phase own-negative-timing-model own-negative-timing-model-min own-negative-abstract \
 	  2>&1 | tee $(OWN_CASES_DIR)/negative.log || true
 	@echo "OWN CHECKS ON BAD INPUTS"
 	@grep -E '^(PASS|FAIL) negative ' $(OWN_CASES_DIR)/negative.log || true
-	@[ $$(grep -cE '^PASS negative ' $(OWN_CASES_DIR)/negative.log) -eq 9 ]
+	@[ $$(grep -cE '^PASS negative ' $(OWN_CASES_DIR)/negative.log) -eq 12 ]
 
 own-negative-clocks:
 	@for case in $(OWN_CLOCK_CASES); do \
@@ -168,6 +176,23 @@ own-negative-scan:
 	@scripts/expect_failure.sh scan_shift 'shifts through [0-9]+ registers, the flow stitched' \
 	  scripts/scan_shift.sh $(OWN_CASES_DIR)/scan_skipped_register.v $(OWN_CHAIN_REPORT) $(OWN_CASES_DIR)/scan
 
+# The abstract of the views with M9 blocked over the whole outline, as
+# write_abstract_lef writes it, and with one VDD strap on M9 moved 0.2 um.
+OWN_ABSTRACT_CASES := abstract_m9_blocked abstract_strap_shifted
+
+own-negative-abstract:
+	@mkdir -p $(OWN_CASES_DIR)
+	@for case in $(OWN_ABSTRACT_CASES); do \
+	  rm -f $(OWN_CASES_DIR)/$$case.lef; \
+	  python3 tests/cases/$$case.py $(OWN_VIEWS)/wfm_tile.lef $(OWN_CASES_DIR)/$$case.lef > $(OWN_CASES_DIR)/$$case.log 2>&1 || true; \
+	done
+	@status=0; \
+	scripts/expect_failure.sh abstract_m9_blocked '^M9: OBS at .*the keep-outs give none' \
+	  python3 scripts/check_abstract.py $(OWN_CASES_DIR)/abstract_m9_blocked.lef $(FLOW_DIR)/6_final.def || status=1; \
+	scripts/expect_failure.sh abstract_strap_shifted '^M9 VDD: DEF strap metal missing from the LEF pin' \
+	  python3 scripts/check_abstract.py $(OWN_CASES_DIR)/abstract_strap_shifted.lef $(FLOW_DIR)/6_final.def || status=1; \
+	exit $$status
+
 .PHONY: own-checks own-clock-reports own-clock-skew own-crossing-spread own-insertion-delay own-slvt-share \
-	own-four-state own-scan-shift own-checks-negative own-negative-clocks own-negative-slvt \
-	own-negative-four-state own-negative-scan
+	own-four-state own-scan-shift own-abstract own-checks-negative own-negative-clocks own-negative-slvt \
+	own-negative-four-state own-negative-scan own-negative-abstract
