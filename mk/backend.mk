@@ -114,4 +114,21 @@ signoff-run:
 	$(MAKE) readme-picture FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-.PHONY: cts route eco finish views signoff signoff-run
+# RELEASE
+# The release bars on the build that make signoff left, with an output folder
+# of their own so that the signed-off run's report stays. The views' sizes
+# and hashes are listed beside the verdict.
+RELEASE_DIR := build/release
+
+release:
+	@test -f $(SIGNOFF_FLOW_DIR)/views/wfm_tile.gds || { echo "release: no views in $(SIGNOFF_FLOW_DIR), run make signoff first"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	timeout 6h signoff run signoff/wfm_tile.toml -j $(THREADS) --release --out $(RELEASE_DIR)/signoff 2>&1 | tee $(RELEASE_DIR)/signoff.log
+	cd $(SIGNOFF_FLOW_DIR)/views && for file in *; do \
+	  printf '%s %s %s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -d' ' -f1)"; \
+	done | tee $(CURDIR)/$(RELEASE_DIR)/views.txt
+	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt
+	git status --porcelain --untracked-files=no >> $(RELEASE_DIR)/commit.txt
+
+.PHONY: cts route eco finish views signoff signoff-run release
