@@ -333,7 +333,7 @@ run follows the table.
      - 56,034 (15,415 buffers)
      - 9,489.6
    * - R32 div_sync port register
-     - 4e1fc7e (branch div-sync-port), clean clone
+     - 4e1fc7e (eco/div_sync_port without the root balance rule; not on main), clean clone
      - global route, stopped by GRT-0116 in the first repair round
      - -108.5 after electrical repair
      - -1,235.0
@@ -343,7 +343,7 @@ run follows the table.
      - -
      - -
    * - R33 div_sync port register, new root balance
-     - 5ee3869 (branch div-sync-port), clean clone
+     - 5ee3869 (eco/div_sync_port; not on main), clean clone
      - global route, stopped by hand in the pass
      - -436.7 before repair
      - -80,453.7

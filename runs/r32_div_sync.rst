@@ -1,13 +1,14 @@
 R32 and R33: the div_sync port register, stopped in global routing
 ===================================================================
 
-R32 and R33 were clean ``make signoff THREADS=7`` builds of the branch
-div-sync-port, run beside R31 on the same machine. The branch adds the
-div_sync port register on the core tree, removes the timing offset of the
-sign-off configuration, and carries the global-route change of R31. R32
-built 4e1fc7e. R33 built 5ee3869, which adds the new root balance rule
-(design review, findings CR-1 and CR-2). Both stopped in the global route
-pass, so neither reached sign-off.
+R32 and R33 were clean ``make signoff THREADS=7`` builds of the div_sync
+port register, the change that eco/div_sync_port now holds as patches, run
+beside R31 on the same machine on top of R31's sources. The change adds the
+div_sync port register on the core tree and removes the timing offset of
+the sign-off configuration. R32 (4e1fc7e) built it without the new root
+balance rule, R33 (5ee3869) with it (design review, findings CR-1 and
+CR-2). Neither commit is on main. Both stopped in the global route pass, so
+neither reached sign-off.
 
 Root balance
 ------------
@@ -24,7 +25,7 @@ With the cap taken from the first round's latest root and one step
 preferred unless the pair gains more than 5 ps, the same placement stops at
 clk_core 360.7, clk_half 380.7 and clk_quarter 364.3 ps. On R31's placement
 the new rule ends at the same three means as the old one (365.4, 376.0 and
-367.5 ps), by a tree-stage run of 5ee3869's flow/cts.tcl on R31's
+367.5 ps), by a tree-stage run of flow/cts.tcl with eco/div_sync_port/flow.patch on R31's
 4_place.odb.
 
 .. list-table::

@@ -1,0 +1,5 @@
+rtl.patch
+bench.patch
+checks.patch
+flow.patch
+doc.patch
