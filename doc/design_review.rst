@@ -8,6 +8,14 @@ requirement was eased. A second reading of the plan against the requirements
 added R-1 and R-2. The last column names the testbench run (``+test=NAME``),
 model command or flow run that covers the case.
 
+Every finding that was still open at release 1.1 has a decision in its last
+column: fixed, with the run that shows it; carried into a named later job;
+or accepted for release 1.1, with the reason and what it means for the
+chip. The accepted ones are the known limits of the release note. The two
+later jobs are release 1.2 (hold-buffer recovery: scan chains ordered after
+the clock trees) and the div_sync ECO after it (eco/div_sync_port). R34 is
+the release run of release 1.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 9 35 30 20
@@ -78,7 +86,7 @@ model command or flow run that covers the case.
      - Every port budget counts from the mean clock arrival at the registers,
        and the output stage stands at its pins, clocked near the mean.
      - sign-off timing (port budgets and clocks) at SS and FF on the routed
-       design; not run yet
+       design; fixed, passes in R34
    * - DR-8
      - moderate
      - A core reset alone during a ring bank load. The ring side held frame 1
@@ -109,7 +117,8 @@ model command or flow run that covers the case.
        insertion.
      - skew, crossing-spread and insertion scripts at SS and FF in both modes
        (``make own-checks``); first figures on the clock-tree database in run
-       R09, where skew in mode shift (107.6 ps) and insertion delay still miss
+       R09, where skew in mode shift (107.6 ps) and insertion delay still
+       miss; fixed, all three pass in R34
    * - DR-11
      - moderate
      - On a 206 um die, 9 um channels left under 14 um for the east column,
@@ -196,7 +205,10 @@ at TT, so neither appears below.
      - own check insertion-delay at SS in mode func (``make own-checks``);
        fails on this database. Passes in run R28 (clk_core 339.1 ps) once the
        ECO swaps the 27 root cells to SLVT; the shorter root wires proposed
-       here are not built
+       here are not built. Accepted for release 1.1: the target is met after
+       the ECO's swap (R34), and the chip sees only the routed arrivals in
+       the views. The tree stage still balances with LVT cells that the ECO
+       swaps, which costs tree-stage insertion margin, not chip timing
    * - CT-2
      - serious
      - Slew on the long root nets at SS. The last delay cell of the core root
@@ -211,7 +223,9 @@ at TT, so neither appears below.
      - Drive each spine wire from its own cell at the root, as in CT-1, and
        repeat the root and drive wires about every 100 um. Buffer the clk_ring
        net at its pin and along its way to the ring mux.
-     - sign-off slew, capacitance and fanout at SS on the routed database
+     - sign-off slew, capacitance and fanout at SS on the routed database;
+       fixed, with a buffer at the clk_ring pin (62ff286) and no pin over
+       320 ps in R34
    * - CT-3
      - serious
      - Hold from a FIFO slot register (clk_core, behind its gate) to the
@@ -233,7 +247,9 @@ at TT, so neither appears below.
        FIFO area at placement.
      - sign-off hold at FF in modes func and shift. The own crossing check
        judges only the size of the spread, not its direction, so it cannot
-       show this.
+       show this. Hold passes in R34. Carried into release 1.2: 1,914 hold
+       buffers protect only stream word pins in R31 (measured on its
+       databases)
    * - CT-4
      - moderate
      - Mode shift at SS. The test-leg loop compares the divider output, taken
@@ -253,7 +269,9 @@ at TT, so neither appears below.
        compare the scan_clk mean of each domain with the clk_core mean,
        instead of adding fixed offsets to func arrivals.
      - own check clock-skew in mode shift at SS and FF; sign-off hold in mode
-       shift at FF
+       shift at FF. Fixed by the ECO's legs pass, which balances both legs in
+       a session that reads the shift constraints (flow/eco_legs.tcl); both
+       checks pass in R34
    * - CT-5
      - moderate
      - Scan shift hold at FF. The chains are stitched at placement, and the
@@ -268,7 +286,10 @@ at TT, so neither appears below.
        netlist, so that the scan shift simulation and the placed-design check
        read the new order.
      - sign-off hold in mode shift at FF; scan shift simulation on the
-       reordered chains
+       reordered chains. Hold passes in R34 with hold buffers. Carried into
+       release 1.2: in R31, 5,598 hold buffers protect SI pins alone, and all
+       but 6 of them were inserted in func passes, because the scan flop's
+       SI hold check does not depend on SE
    * - CT-6
      - moderate
      - SRAM hold at FF. Each SRAM clock buffer hangs on the tap net beside the
@@ -283,8 +304,9 @@ at TT, so neither appears below.
        launch registers, by feeding its buffer from the tap's input net or by
        an early target in the tap balance. Setup allows it, with 210 ps of
        slack into the SRAM pins and 508 ps out of them at SS.
-     - sign-off hold at FF in mode func; nothing places the SRAM clock
-       against its channel (open)
+     - sign-off hold at FF in mode func, passes in R34; nothing places the
+       SRAM clock against its channel. Carried into release 1.2: 211 hold
+       buffers protect SRAM inputs in R31
    * - CT-7
      - moderate
      - The balance is judged once, at SS, on estimated wire. Delay cells stand
@@ -299,7 +321,9 @@ at TT, so neither appears below.
        the route stage, adding cells only, and judge each step at SS and at
        FF.
      - own clock checks (skew, crossing spread, insertion) on the routed
-       database with sign-off's parasitics
+       database with sign-off's parasitics. Accepted for release 1.1: no
+       stage rebalances after routing, and the routed skew and spread pass
+       the own checks in R34. The chip sees the routed arrivals in the views
    * - CT-8
      - moderate
      - The three scan flops of the root branch (div_sync_sampled and the two
@@ -317,7 +341,9 @@ at TT, so neither appears below.
        synchronizer first stages are. The exclusion in the skew script then
        holds in both modes.
      - sign-off hold in mode shift at SS and FF; the own skew check cannot
-       show it (open)
+       show it. Fixed in 483134d: the clock-root registers stay out of the
+       chains, so the exclusion holds in both modes; shift hold passes in
+       R34
    * - CT-9
      - minor
      - The new cells are placed without legalization and balanced where they
@@ -334,7 +360,9 @@ at TT, so neither appears below.
        and clip it to the core. Legalize the new cells before the parasitics
        are estimated and the balance is judged.
      - check_placement after repair (legality only); nothing compares the
-       balance before and after legalization (open)
+       balance before and after legalization. Accepted for release 1.1: the
+       routed skew and insertion pass the own checks in R34, so the
+       legalization moves are inside the targets
    * - CT-10
      - minor
      - The 48 slot clock nets behind the ICGx4 gates lie above the leaves (up
@@ -344,7 +372,8 @@ at TT, so neither appears below.
        specification.
      - Give these nets the rule, or state the exception and its reason in the
        specification.
-     - open
+     - Accepted for release 1.1, and the exception is stated in the
+       specification (section Clock trees). Clock-pin slew passes in R34
    * - CT-11
      - minor
      - The root cells are placed in the order that ``lsort -unique`` gives
@@ -353,7 +382,7 @@ at TT, so neither appears below.
        place the divider registers, muxes and inverters differently if memory
        is laid out differently. Two sessions gave the same order here.
      - Sort the root cells by name.
-     - open
+     - fixed in 62ff286: the divider cells are placed by name (finding CR-5)
 
 Shift-mode test legs
 --------------------
@@ -390,7 +419,8 @@ at the three mux outputs came out the same on both databases.
        goal of 60, and a new session 67.0 ps. The pass did not warn.
      - Time the best few choices after applying each and keep the best, and
        report or stop when the timed spread misses the goal.
-     - open
+     - accepted for release 1.1: the routed legs are judged by the own skew
+       check in shift at SS and FF, which passes in R34
    * - CL-2
      - should fix
      - The first round's hold passes read parasitics extracted before the
@@ -399,40 +429,48 @@ at the three mux outputs came out the same on both databases.
        shift figures rest on the second round.
      - Run the legs pass, and route its few nets, ahead of the FF
        extraction.
-     - open
+     - carried into release 1.2, which changes the shift hold repair; in
+       release 1.1 the second round repairs on extracted routes, and shift
+       hold passes in R34
    * - CL-3
      - should fix
      - No flow step measures the legs once they are routed.
      - Report the scan_clk spread at SS and FF in the second round's
        extraction pass.
-     - open; the project's clock check on the routed database stands in
+     - accepted for release 1.1: the project's clock check on the routed
+       database stands in, and passes in R34
    * - CL-4
      - note
      - The least movement under a goal of 60 ps lands just under it, which
        leaves 20 ps for the prediction error (up to 7.6 ps) and extraction.
        The choice is judged at SS only.
      - Keep 60 ps once CL-1 times the choice, or use 50 ps. Log FF as well.
-     - open
+     - accepted for release 1.1 with CL-1
    * - CL-5
      - note
      - Only the ring leg can take added cells, so the half and quarter legs
        can move earlier but never later.
      - Allow added cells on every leg.
-     - open
+     - accepted for release 1.1: the moves that the legs needed were within
+       reach, and the routed spread passes in R34
    * - CL-6
      - note
      - The domain cones hold the same 13,081 sinks as the project's clock
        check, and leave out the same five root-branch registers. Nothing
        checks that the cones cover every timed clock pin.
      - Compare the counts and stop on a difference.
-     - open
+     - accepted for release 1.1: both use one rule for the root-branch
+       registers, and a sink missing from the cones would show as a skew
+       miss in the own check
    * - CL-7
      - note
      - The specification said the test legs carry no clock in func. clk_core
        does run through the chain and the added cells, and the mux selects
        stop it.
      - Reword.
-     - specification reworded; the comment in flow/eco_legs.tcl is open
+     - specification reworded. The comment in flow/eco_legs.tcl is accepted
+       as it is for release 1.1, whose ECO stage inputs stay those of the
+       signed-off runs, and is corrected at the next change to that script
    * - CL-8
      - note
      - Holding the gates' SE at 0 is sound in OpenSTA. With SE from
@@ -441,20 +479,23 @@ at the three mux outputs came out the same on both databases.
        hold +65.9 ps at FF). The shift SDC of the hand-off views does not
        carry the case, and each shift session logs 48 STA-1521 warnings.
      - Say so in the integration notes. Suppress the warning.
-     - integration notes, section Scan; the warning is open
+     - integration notes, section Scan. The 48 warnings are accepted for
+       release 1.1: they are log lines only
    * - CL-9
      - note
      - The added ring nets lack the double-spacing rule of the other clock
        nets, and the pass reroutes chain nets whose loads did not change.
      - Give the new nets the rule, and reroute only the changed nets.
-     - open
+     - accepted for release 1.1: routing and DRC pass on the routed ring leg
+       in R34, and its timing is judged with the rest
    * - CL-10
      - note
      - Forced choices on copies removed four chain cells and legalized eight
        added cells within 0.5 um without fault. A second run on its own
        output stops with an error, and so would a Vt swap of a chain cell.
      - Accept any BUFx2 flavour in the chain.
-     - open
+     - carried into the div_sync ECO, whose script runs on the released
+       routed database; in a full build the pass runs once
    * - CL-11
      - note
      - The flow scripts have no test on a bad input. The project's skew
@@ -512,7 +553,18 @@ anywhere else in the flow scripts.
        insertion margin in R28. The committed placement does not reach this.
      - Take the cap from the first round's latest, never delay that root,
        and take a cell out again when its measured mean is over the cap.
-     - open
+     - accepted for release 1.1, whose placement does not reach the case:
+       its balance ends at clk_core 365.4, clk_half 376.0 and clk_quarter
+       367.5 ps at the tree stage. Carried into the div_sync ECO, whose new
+       placement does reach it (section div_sync port register).
+       eco/div_sync_port/flow.patch takes the cap from the first round's
+       latest, which is never delayed, and takes the pair only where it
+       predicts a spread more than 5 ps smaller. On the ECO's placement the
+       old rule ended with clk_core 382.7, clk_half 380.7 and clk_quarter
+       386.3 ps, and the new one with 360.7, 380.7 and 364.3 ps. The cap is
+       still tested on predicted steps, so with cells of 20 to 24 ps a root
+       can end up to 8.8 ps past the first round's latest, and a cell over
+       the cap is not taken out again
    * - CR-2
      - note
      - No whole step fits where the earliest root is 11 to 17 ps under the
@@ -523,7 +575,12 @@ anywhere else in the flow scripts.
        rule's stalls reach 60 ps in 1,054.
      - Give the last step a smaller cell of about 10 ps, or state the
        17 ps bound.
-     - bound stated in the specification; the smaller cell is open
+     - bound stated in the specification. Accepted for release 1.1, whose
+       balance ends 10.6 ps apart at the tree stage. Carried into the div_sync ECO: with its
+       rule a move must shrink the spread by 5 ps, so the balance can stop
+       just under a step apart (21.5 ps at most over 40,401 replayed start
+       states with exact 22 ps steps, 23.5 ps with cells of 20 to 24 ps).
+       The smaller cell is not planned
    * - CR-3
      - note
      - The commit credits the pair rule with taking the balance from 37.6 to
@@ -546,7 +603,9 @@ anywhere else in the flow scripts.
        input transition or move clk_ring off the tables.
      - own check on R29's routed database: -8.0 ps at SS and -3.1 ps at
        FF, within 10 ps; the late side stays optimistic (integration notes,
-       section Timing model)
+       section Timing model). Accepted for release 1.1: the own check passes
+       in R34, and the chip allows for the optimistic late side on ring_in
+       hold and ring_out max, or times the ring flat
    * - CR-5
      - note
      - Up to R28 the divider cells were placed in handle order. Three tree
@@ -566,4 +625,107 @@ anywhere else in the flow scripts.
        clk_half's first mean by 4.4 ps. A new synthesis can rename them.
      - Place each divider register, its inverter, mux and gates in fixed
        slots found by connection.
-     - open
+     - accepted for release 1.1, whose netlist is fixed. Carried into the
+       div_sync ECO, whose new synthesis can rename the slots
+
+div_sync port register
+----------------------
+
+The port register that div_sync would pass on the core tree ahead of the
+divider's own register (eco/div_sync_port, with its changes to the
+specification and the interface specification, sections Clocks) was
+reviewed in the same way, by a reader who had no part in it. The change is
+not in release 1.1; it is carried into the div_sync ECO after release 1.2,
+and each finding below goes with it. The review read the RTL, the constraints of both
+modes, the placement and tree scripts, the clock check and the stage
+report, the testbench and the clock phase test. It ran the clock phase test
+on the RTL (seeds 1 to 4), on a synthesized netlist, and on two altered
+copies of the RTL, one without the port register and one with a third
+register, and both altered copies failed on every seed. It ran the
+four-state simulation with and without div_sync. Nothing was placed, built,
+routed or signed off for the review, so its timing figures are estimates
+from recorded runs.
+
+Found sound: the div_sync input budget (1000 - 500 - 30 = 470 ps) now ends
+on a core-tree register. The new path from the port register to the
+divider's register has a capture clock about 290 ps ahead of its launch at
+SS, which leaves about 560 ps of setup and adds about 190 ps of hold at FF.
+The divider's register stays off the scan chains, so no chain launches from
+the root branch. The register counts of the tree stage and the root-branch
+exclusions of the stage report and the clock check agree with the RTL.
+Neither register needs a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix proposed
+     - status
+   * - DS-1
+     - should fix
+     - A pulse on the last clk_core edge before rst_core_n rises loads the
+       divider two edges later only if its reset synchronizer sees the
+       release on the next edge and no sooner. The plan's single register
+       loaded one edge earlier and left that edge spare. rst_core_n has only
+       a maximum delay, so nothing bounds the earlier case.
+     - Ask the chip for the pulse one edge earlier, or delay the divider's
+       reset by one more root-branch register.
+     - carried into the div_sync ECO; eco/div_sync_port/doc.patch adds the
+       rule to the interface specification, section Clocks: the pulse comes
+       at least one edge ahead of the last edge before the release, and a
+       pulse on that edge or the first edge after it may or may not load
+   * - DS-2
+     - must fix before release
+     - The status of the README predates the change, and no build past
+       placement had been made of it. With the timing offset gone, sign-off
+       holds the port register to the port skew bar, which was not
+       measured.
+     - Build and sign off the change, with a run record.
+     - carried into the div_sync ECO: the full-flow builds R32 and R33
+       stopped in global routing (R32 record), and the ECO's own sign-off
+       run is still to be made
+   * - DS-3
+     - note
+     - The clock check and the stage report leave the divider's div_sync
+       register out of clk_core, as before, but it now captures a timed
+       path from the core tree about 290 ps after its own clock. The plan's
+       reason for the exclusion, that no timed path joins the root branch
+       to the main tree, no longer holds for it.
+     - Record it as an accepted exception, since timing judges the path,
+       and have the clock check print the lead of this pair.
+     - carried into the div_sync ECO: the exception is recorded here, and
+       eco/div_sync_port/checks.patch has scripts/clock_arrivals.tcl print
+       the pair's lead for each mode and corner, with verdicts that list it
+       and fail on a report without it
+   * - DS-4
+     - note
+     - After a shift the port register and the divider's register hold
+       scan data for up to two clk_core edges. A core reset that starts
+       within them can load the divider from a stale bit.
+     - State the rule for the phase after a scan test.
+     - carried into the div_sync ECO; eco/div_sync_port/doc.patch adds the
+       rule to the interface specification, section Resets: the first core
+       reset after any use of test_mode carries a div_sync pulse
+   * - DS-5
+     - note
+     - No test sends a pulse on the first edge after rst_core_n rises,
+       which must be ignored, so a change to the divider's reset would go
+       unseen.
+     - Add such a pulse to the clock phase test.
+     - carried into the div_sync ECO; in eco/div_sync_port/checks.patch the
+       first sync pulse of the clock phase test goes on for four edges after
+       the release. With the divider's reset one edge longer that test
+       fails, and the test before the change passed
+   * - DS-6
+     - note
+     - The clk_core scan register count in a comment of flow/place.tcl is
+       one short, and the specification had an unwrapped paragraph and said
+       that no port is captured on the root branch, where rst_core_n's
+       divider synchronizer sits.
+     - Correct the text.
+     - carried into the div_sync ECO: eco/div_sync_port/doc.patch corrects
+       the specification; the comment in flow/place.tcl is still to be
+       corrected in flow.patch

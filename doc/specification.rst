@@ -617,11 +617,18 @@ target needs a faster clk_half root and a stronger spine feed, not more
 balance (design review, findings CT-1 and CT-2).
 
 Clock nets route on M5 to M7. The nets above the leaves take double spacing;
-the leaves keep the default rule. The plan asked for double width as well,
-but the kit's M5 to M7 width tables allow only 1, 5, 9 and so on times the
-minimum width, so double width cannot pass the router's rules. With double
-spacing on every clock net, a whole build stopped in global-route repair on
-an edge whose usage had wrapped below zero (GRT-0228, run R20).
+the leaves keep the default rule. So do the 48 slot clock nets behind the
+FIFO clock gates, although they lie above their leaves (up to nine leaves
+over 80 um). Their slew at the leaf inputs was 115.7 ps at SS on the
+reviewed tree database, against the kit's 320 ps, and the routed clock pins
+meet the slew target. They stay without the rule in release 1.1, whose
+routed clock nets are the signed-off ones (design review, finding CT-10).
+
+The plan asked for double width as well, but the kit's M5 to M7 width tables
+allow only 1, 5, 9 and so on times the minimum width, so double width cannot
+pass the router's rules. With double spacing on every clock net, a whole
+build stopped in global-route repair on an edge whose usage had wrapped
+below zero (GRT-0228, run R20).
 
 The router keeps clock nets on M5 to M7 in a full global route, but an
 incremental route that rips up many nets does not. In run R30 the one after
