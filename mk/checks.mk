@@ -135,11 +135,11 @@ own-checks-negative:
 	@rm -rf $(OWN_CASES_DIR)
 	@mkdir -p $(OWN_CASES_DIR)
 	@$(MAKE) --no-print-directory -k own-negative-clocks own-negative-slvt own-negative-four-state own-negative-scan \
-	  own-negative-clock-phase own-negative-timing-model own-negative-timing-model-min own-negative-abstract \
-	  2>&1 | tee $(OWN_CASES_DIR)/negative.log || true
+	  own-negative-scan-ends own-negative-clock-phase own-negative-timing-model own-negative-timing-model-min \
+	  own-negative-abstract 2>&1 | tee $(OWN_CASES_DIR)/negative.log || true
 	@echo "OWN CHECKS ON BAD INPUTS"
 	@grep -E '^(PASS|FAIL) negative ' $(OWN_CASES_DIR)/negative.log || true
-	@[ $$(grep -cE '^PASS negative ' $(OWN_CASES_DIR)/negative.log) -eq 12 ]
+	@[ $$(grep -cE '^PASS negative ' $(OWN_CASES_DIR)/negative.log) -eq 13 ]
 
 own-negative-clocks:
 	@for case in $(OWN_CLOCK_CASES); do \
@@ -176,6 +176,18 @@ own-negative-scan:
 	@scripts/expect_failure.sh scan_shift 'shifts through [0-9]+ registers, the flow stitched' \
 	  scripts/scan_shift.sh $(OWN_CASES_DIR)/scan_skipped_register.v $(OWN_CHAIN_REPORT) $(OWN_CASES_DIR)/scan
 
+# The chain report with the ends of two clk_core chains of equal length
+# swapped, against the netlist that the report was written for.
+own-negative-scan-ends:
+	@mkdir -p $(OWN_CASES_DIR)
+	@rm -f $(OWN_CASES_DIR)/scan_swapped_ends.rpt
+	@{ python3 tests/cases/scan_swapped_ends.py $(OWN_CHAIN_REPORT) $(OWN_CASES_DIR)/scan_swapped_ends.rpt && \
+	   CHECK_DB=$(OWN_SCAN_DB) NETLIST=$(OWN_CASES_DIR)/scan_swapped_ends.v \
+	     timeout 10m $(OWN_OPENROAD) scripts/write_netlist.tcl; } > $(OWN_CASES_DIR)/scan_swapped_ends.log 2>&1 || true
+	@scripts/expect_failure.sh scan_swapped_ends '^chain [0-9]+ (starts|ends) at .*, the flow reported' \
+	  scripts/scan_shift.sh $(OWN_CASES_DIR)/scan_swapped_ends.v $(OWN_CASES_DIR)/scan_swapped_ends.rpt \
+	  $(OWN_CASES_DIR)/scan_ends
+
 # The abstract of the views with M9 blocked over the whole outline, as
 # write_abstract_lef writes it, and with one VDD strap on M9 moved 0.2 um.
 OWN_ABSTRACT_CASES := abstract_m9_blocked abstract_strap_shifted
@@ -195,4 +207,4 @@ own-negative-abstract:
 
 .PHONY: own-checks own-clock-reports own-clock-skew own-crossing-spread own-insertion-delay own-slvt-share \
 	own-four-state own-scan-shift own-abstract own-checks-negative own-negative-clocks own-negative-slvt \
-	own-negative-four-state own-negative-scan own-negative-abstract
+	own-negative-four-state own-negative-scan own-negative-scan-ends own-negative-abstract

@@ -32,6 +32,21 @@ scan_registers=$(grep -cE '^\s*SDFH[A-Za-z0-9]*_ASAP7_75t_S?[LR]\b' "$netlist")
 # Every chain is followed for at least 256 cycles past its length.
 cycles=$((longest + 256))
 
+# CHAIN WALK
+# The shift measures only lengths, and eleven clk_core chains have the same
+# one, so the netlist is also walked from each scan_in port to hold every
+# chain's head, tail and clock to the report.
+problems=()
+python3 scripts/scan_chain_walk.py "$netlist" "$chain_report" > "$output_dir/scan_chain_walk.log" 2>&1
+status=$?
+if [ $status -gt 1 ] || ! grep -q '^walked ' "$output_dir/scan_chain_walk.log"; then
+    problems+=("chain walk stopped: $(tail -1 "$output_dir/scan_chain_walk.log")")
+else
+    while read -r line; do
+        problems+=("$line")
+    done < <(grep -v '^walked ' "$output_dir/scan_chain_walk.log")
+fi
+
 # BUILD
 scripts/sim_cell_models.sh "$output_dir/cells.v" || fail "cannot build the cell models"
 iverilog -g2012 -o "$output_dir/scan_shift.vvp" -s wfm_scan_shift_tb \
@@ -48,7 +63,6 @@ status=$?
 grep -qE "^SCAN SHIFT (PASS|FAIL)" "$output_dir/scan_shift.log" || fail "no verdict in $output_dir/scan_shift.log"
 
 # COMPARE
-problems=()
 total=0
 for chain in $(seq 0 15); do
     line=$(grep -E "^chain $chain: " "$output_dir/scan_shift.log")
@@ -66,6 +80,6 @@ done
 
 if [ ${#problems[@]} -gt 0 ]; then
     printf '%s\n' "${problems[@]}" | head -20
-    fail "${#problems[@]} problems, see $output_dir/scan_shift.log"
+    fail "${#problems[@]} problems, see $output_dir/scan_shift.log and $output_dir/scan_chain_walk.log"
 fi
-echo "PASS scan_shift: 16 chains, $total of $scan_registers scan flops, up to $longest long, data intact over $cycles cycles"
+echo "PASS scan_shift: 16 chains, $total of $scan_registers scan flops, up to $longest long, heads, tails and clocks as reported, data intact over $cycles cycles"
