@@ -114,6 +114,12 @@ signoff-run:
 	$(MAKE) readme-picture FLOW_DIR=$(SIGNOFF_FLOW_DIR) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
+# STAGE HASHES
+# A hash of every stage output in flow order, by DEF and route guides for a
+# database, so that two builds can be compared with diff.
+stage-hashes:
+	scripts/stage_hashes.sh $(FLOW_DIR) $(THREADS) > $(FLOW_DIR)/stage_hashes.txt
+
 # RELEASE
 # The release bars on the build that make signoff left, with an output folder
 # of their own so that the signed-off run's report stays. The views' sizes
@@ -131,4 +137,4 @@ release:
 	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt
 	git status --porcelain --untracked-files=no >> $(RELEASE_DIR)/commit.txt
 
-.PHONY: cts route eco finish views signoff signoff-run release
+.PHONY: cts route eco finish views signoff signoff-run stage-hashes release
