@@ -2,9 +2,10 @@
 # Usage: stage_hashes.sh FLOW_DIR [JOBS]
 # Prints a SHA-256 for every stage output of a build in flow order, so that
 # two builds can be compared with diff. A database is hashed by its DEF and
-# its route guides (scripts/stage_content.tcl), other files as they are. A
-# missing output or a session that fails is printed as such and fails the
-# script.
+# its route guides (scripts/stage_content.tcl), a SPEF without its date line,
+# a GDS without its dates (scripts/gds_content_hash.py), other files as they
+# are. A missing output or a session that fails is printed as such and fails
+# the script.
 set -uo pipefail
 flow_dir=$1
 jobs=${2:-4}
@@ -40,6 +41,15 @@ for output in "${outputs[@]}"; do
       status=1
     else
       echo "$output $(cat "$work/$output.def" "$work/$output.guides" | sha256sum | cut -d' ' -f1)"
+    fi
+  elif [[ $output == *.spef ]]; then
+    echo "$output $(grep -v '^\*DATE ' "$flow_dir/$output" | sha256sum | cut -d' ' -f1)"
+  elif [[ $output == *.gds ]]; then
+    if hash=$(python3 scripts/gds_content_hash.py "$flow_dir/$output"); then
+      echo "$output $hash"
+    else
+      echo "$output failed"
+      status=1
     fi
   else
     echo "$output $(sha256sum "$flow_dir/$output" | cut -d' ' -f1)"
