@@ -4,11 +4,13 @@ Integration notes
 The chip carries four ``wfm_tile`` instances. Each is a hard block of
 220.428 x 169.560 um, built flat in the ASAP7 kit, with signals on M7 and below
 and its supply pins on M8 and M9. Ports, protocols and reset behaviour are
-defined in the interface specification. Figures below come from run R28
-(flow files of commit 86db6d7) unless another run is named. Run R31, a clean
-build of b6aaed5, ended with ``SIGNOFF PASS`` and every clock target met
-(clk_core insertion 334.8 ps at SS), and its timing model is within 10 ps on
-every sampled arc (section Timing model).
+defined in the interface specification. Release 1.1 is the layout of run
+R34, a clean build of c0e1a79 that gave ``SIGNOFF PASS`` and passed the
+release bars, with every clock target met (clk_core insertion 334.8 ps at
+SS) and a timing model within 10 ps on every sampled arc (section Timing
+model). R34 reproduced R31's layout exactly. Other figures below come from
+the run that they name, R28 (flow files of commit 86db6d7) where none is
+named.
 
 Tiles on the chip
 -----------------

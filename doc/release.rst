@@ -1,3 +1,110 @@
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 of ``wfm_tile`` is the layout of run R34, a ``make signoff
+THREADS=7`` of commit c0e1a79 in a clean clone with an empty build folder,
+followed by ``make release THREADS=7`` on the same build. It is the first
+signed-off release:
+
+* ``make signoff``: ``SIGNOFF PASS wfm_tile: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record``, and every own check
+  passed.
+* ``make release`` (``signoff run --release``): ``SIGNOFF PASS wfm_tile: 29 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults``, with the
+  lock and the record check (19 figures against runs/signoff.csv)
+  passing.
+
+The stages up to the final GDS have R31's inputs, and R34 reproduced R31's
+outputs exactly (R34 record). c0e1a79 changed the abstract's keep-outs,
+so the abstract differs from the one that R31 wrote. The commits from
+c0e1a79 to the record of R34 change documents, run records, checks and
+tools, not stage inputs.
+
+From a clean checkout of c0e1a79 the release is two commands::
+
+    make signoff THREADS=7
+    make release THREADS=7
+
+The layout repeats exactly only at the same thread count (R34 record).
+
+Hand-off views
+--------------
+
+``make views`` writes the views into build/flow/views from the final
+database (integration notes, sections Hand-off views and Keep-outs), and
+``make release`` lists their sizes and hashes in build/release/views.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - wfm_tile.gds
+     - ``make finish`` (flow/stream.py), copied by ``make views``
+   * - abstract
+     - wfm_tile.lef
+     - flow/views.tcl, pass SS, with flow/abstract_keepouts.py
+   * - netlist
+     - wfm_tile.v
+     - flow/finish.tcl, without fill and taps
+   * - parasitics
+     - wfm_tile_SS.spef, wfm_tile_FF.spef
+     - flow/views.tcl, passes SS and FF
+   * - constraints
+     - wfm_tile_func.sdc, wfm_tile_shift.sdc
+     - flow/views.tcl, passes SS and shift
+   * - timing models
+     - wfm_tile_SS.lib, wfm_tile_SS_min.lib, wfm_tile_FF.lib,
+       wfm_tile_FF_min.lib
+     - flow/views.tcl and flow/timing_model.tcl, passes SS and FF, one
+       corner a session, from the func SDC without the ports' driving cell
+
+Known limits
+------------
+
+These are the design review findings accepted for release 1.1 (design
+review, last column), with what each means for the chip:
+
+* The chip places nothing over the tile, routes nothing on M1 to M8 over
+  it, and joins the supply straps on their own tracks. Chip signals may
+  cross on M9 between the strap pairs. The views hold no coupling from
+  those wires (integration notes, section Keep-outs).
+* The timing model's ring clock is up to 7.8 ps early at SS and 3.1 ps at
+  FF against flat timing with a BUFx2 driver (CR-4). The late side is
+  optimistic for ring_in hold and ring_out max at the chip, which allows
+  for it or times the ring flat.
+* SRAM timing comes from typical views with a derate, so paths through the
+  macros are estimates.
+* The shift SDC of the views does not hold the FIFO clock gates' SE pins at
+  0; a chip-level OpenSTA run in shift adds it (integration notes, section
+  Scan).
+* Tile-internal, with no effect on the views: the tree stage balances the
+  roots with LVT cells that the ECO swaps to SLVT (CT-1); no stage
+  rebalances the trees after routing, and the legs pass does not time its
+  choice after the edit (CT-7, CT-9, CL-1, CL-3 to CL-6, CL-9); the root
+  balance can stop up to 17 ps apart and places the divider cells by name
+  (CR-1, CR-2, CR-6); the 48 slot clock nets keep the default spacing
+  (CT-10); the legs pass comment and 48 STA-1521 warnings in each shift
+  session (CL-7, CL-8).
+
+Carried into later jobs
+-----------------------
+
+* Release 1.2, hold-buffer recovery: the scan chains ordered after the
+  clock trees (CT-5), the slot to stream word crossing (CT-3), the SRAM
+  clocks (CT-6) and the legs pass ahead of the FF extraction (CL-2). The
+  tile carries 8,770 HB hold buffers among 56,034 cells, 5,598 of them on
+  SI pins alone.
+* The div_sync ECO after release 1.2 (eco/div_sync_port): the port register
+  on the core tree and its review findings DS-1 to DS-6, with the root
+  balance rule of CR-1 and CR-2, CR-6 and CL-10.
+
 Release 1.0
 ===========
 

@@ -352,6 +352,24 @@ run follows the table.
      - -
      - -
      - -
+   * - R34 release 1.1
+     - c0e1a79, clean clone, then ``make release``
+     - sign-off and release bars, SIGNOFF PASS both; every own check passes
+     - +42.0
+     - 0
+     - +3.9 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 56,034 (15,415 buffers)
+     - 9,489.6
+
+R34's release run (``make release``, on the build of ``make signoff``)
+added the lock and the record check to the verdict, and the record held
+all 19 figures to R31's runs/signoff.csv, which R34 had written again
+unchanged::
+
+    SIGNOFF PASS wfm_tile: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
 
 The release run of R22 read the pending list of 3d22c0c, so ir and clocks
 failed there on their stale rows as in R22 itself; with --release every

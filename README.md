@@ -11,126 +11,110 @@ result bus passes through in two clk_core stages.
 
 ![layout: macro band, cells and clock trees](doc/images/wfm_tile_readme.png)
 
-The tile after routing (run R31): the ten SRAM macros in the band across the
+The tile after routing (run R34): the ten SRAM macros in the band across the
 middle, the placed cells shaded by density, and each clock's tree drawn from
 driver to the buffers it feeds (not the routed wires). The full routed view
 is doc/images/wfm_tile_routed.png.
 
 ## Status
 
-**Sign-off passes, and so does every own check, on an uninterrupted clean
-build.** Run R31, a `make signoff THREADS=7` of commit b6aaed5 from a clean
-clone with an empty build folder, gave `SIGNOFF PASS wfm_tile: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`. The
-project's own checks all passed in the same run, and the table below comes
-from it. Later commits change documents, run records and pictures only.
-signoff/pending is empty.
+**Release 1.1 is signed off.** Run R34, a `make signoff THREADS=7` of
+commit c0e1a79 from a clean clone with an empty build folder, gave
+`SIGNOFF PASS wfm_tile: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, and `make release` on the same build
+(`signoff run --release`) gave `SIGNOFF PASS wfm_tile: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`. The project's own
+checks all passed in the same run. The table below comes from R34, whose
+stage outputs equal R31's at every stage (R34 record), so its figures are
+R31's. The release note is doc/release.rst. Later commits change checks,
+tools, documents and run records; section Open says which change a stage
+input. signoff/pending is empty.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R31 |
-| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R31 |
+| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R34 |
+| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R34 |
 | refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model |
-| bench, coverage, mutants | all pass | pass; sign-off's mutants 30 of 30, 100 % of lines and 98.0 % of branches; own mutants 29 of 30, survivor 31 proved to change no output | R31; `make ci` |
-| cells after routing, taps and fill aside | about 50,000 planned | 56,034 (15,415 buffers, 8,770 of them HB hold buffers) | R31 |
-| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R31 |
-| setup WNS, signoff | 0 | +42.0 ps SS, +206.0 TT, +252.8 FF | R31 |
-| hold WNS, signoff, func and shift | 0 | +17.9 ps SS, +9.8 TT, +3.9 FF, the same in shift | R31 |
-| skew inside each clock | 80 ps | 62.0 ps (scan_clk, shift SS); 43.0 clk_core, 30.6 clk_half, 22.9 clk_quarter, 20.3 clk_ring in func SS; own check | R31 |
-| launch and capture spread, worst pair | 80 ps | 49.9 ps (clk_core to clk_half, shift SS); own check | R31 |
-| insertion delay, SS | 350 / 420 ps | 334.8 clk_core, 351.3 clk_half, 318.3 clk_quarter; own check | R31 |
-| clock-pin slew, TT | 60 ps | 34.1 ps | R31 |
-| port skew | 50 to 500 ps by clock | at most 19.2 ps (clk_half, bar 100); scan_clk 38.8 ps against 500 | R31 |
-| slew limit, SS | 320 ps | 0 pins over, worst 255.1 ps | R31 |
-| static IR drop | 2.5 % per rail | 1.29 % VDD, 1.76 % VSS | R31 |
-| detailed route markers | 0 | 0 | R31 |
-| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R31 |
-| crossings, equivalence, gate simulation | pass | pass | R31 |
-| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,055 flops; phase on the RTL and on the final netlist, seeds 1 to 4 | R31 |
-| SLVT share | at most 25 % | 1.9 % | R31 |
-| timing model against flat timing | 10 ps | -7.8 ps SS and -3.1 ps FF (ring_in arcs), 0 of 102 arcs over; own check | R31 |
-| power, TT workload | reported | 80.5 mW | R31 |
+| bench, coverage, mutants | all pass | pass; sign-off's mutants 30 of 30, 100 % of lines and 98.0 % of branches; own mutants 29 of 30, survivor 31 proved to change no output | R34; `make ci` |
+| cells after routing, taps and fill aside | about 50,000 planned | 56,034 (15,415 buffers, 8,770 of them HB hold buffers) | R34 |
+| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R34 |
+| setup WNS, signoff | 0 | +42.0 ps SS, +206.0 TT, +252.8 FF | R34 |
+| hold WNS, signoff, func and shift | 0 | +17.9 ps SS, +9.8 TT, +3.9 FF, the same in shift | R34 |
+| skew inside each clock | 80 ps | 62.0 ps (scan_clk, shift SS); 43.0 clk_core, 30.6 clk_half, 22.9 clk_quarter, 20.3 clk_ring in func SS; own check | R34 |
+| launch and capture spread, worst pair | 80 ps | 49.9 ps (clk_core to clk_half, shift SS); own check | R34 |
+| insertion delay, SS | 350 / 420 ps | 334.8 clk_core, 351.3 clk_half, 318.3 clk_quarter; own check | R34 |
+| clock-pin slew, TT | 60 ps | 34.1 ps | R34 |
+| port skew | 50 to 500 ps by clock | at most 19.2 ps (clk_half, bar 100); scan_clk 38.8 ps against 500 | R34 |
+| slew limit, SS | 320 ps | 0 pins over, worst 255.1 ps | R34 |
+| static IR drop | 2.5 % per rail | 1.29 % VDD, 1.76 % VSS | R34 |
+| detailed route markers | 0 | 0 | R34 |
+| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R34 |
+| crossings, equivalence, gate simulation | pass | pass | R34 |
+| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,055 flops; phase on the RTL and on the final netlist, seeds 1 to 4 | R34 |
+| SLVT share | at most 25 % | 1.9 % | R34 |
+| timing model against flat timing | 10 ps | -7.8 ps SS and -3.1 ps FF (ring_in arcs), 0 of 102 arcs over; own check | R34 |
+| abstract against the keep-outs | as stated | M1 to M7 blocked, M8 open on its 30 straps, M9 open; 1,236 of 1,236 signal pins as in the DEF; own check | R34 |
+| power, TT workload | reported | 80.5 mW | R34 |
 
 runs/ holds the table of all runs and a record of each that decided
-something; runs/signoff.csv holds the figures that R31 recorded. Paths
-through the SRAMs are estimates, since their timing views are typical only.
+something; runs/signoff.csv holds the figures that R34 recorded (equal to
+R31's). Paths through the SRAMs are estimates, since their timing views are
+typical only.
 
 ### Closed
 
+- Release 1.1: the signed-off layout and its hand-off views, two commands
+  from a clean checkout (`make signoff`, then `make release`).
+- A repeatable build at a fixed thread count: R34 and R31 agree at every
+  stage output, by DEF and route guides for the databases
+  (`make stage-hashes`). A different thread count gives another layout from
+  the tree stage's last repair pass on (R30 at 8 threads, R31 at 7).
+- Keep-outs: the abstract blocks M1 to M7, M8 between its supply straps,
+  and nothing on M9, and the integration notes (section Keep-outs) say
+  where the chip's M8 and M9 grid must lie. The own abstract check compares
+  the abstract with the final DEF and fails on release 1.0's abstract.
+- Every design review finding has a decision: fixed with its run, carried
+  into a named later job, or accepted for release 1.1 with its reason (doc/,
+  design review). The accepted ones are the release note's known limits.
+- The div_sync port register is kept as patches for a later functional ECO
+  (eco/div_sync_port, `make eco-copy`), with its review rows DS-1 to DS-6
+  and the root balance rule of CR-1 and CR-2. CI applies them to a copy.
 - Specification, interface specification, integration notes, the design
-  reviews of the plan, of the clock trees, of the shift-mode test legs and
-  of the clock roots (doc/), and the release note of release 1.0.
-- A repeatable build: the clean `make signoff` of R31 ran uninterrupted,
-  and the tree stage gives the same tree from the same placement.
-- Clock nets above the leaves stay on M5 to M7 through global routing's
-  repair: all nets are routed again after the first electrical repair, and
-  after any repair step whose incremental route moves one of them lower.
-  This took clk_core's insertion from 351.6 ps (R30) to 334.8 ps (R31).
-- A buffer at the clk_ring pin, so the timing model passes on every
-  sampled arc, and a tie cell for each tie load.
-- Reference model, full RTL at D = 6 (frozen), the testbench with a
-  test-mode phase, ring response latency and urgent-request checks,
+  reviews, and the release notes of releases 1.0 and 1.1.
+- Reference model, full RTL at D = 6 (frozen), the testbench (locked),
   coverage and mutants; sign-off's design, bench, coverage, mutants, equiv,
   rtl, gatesim, crossings and structure pass. Mutant 31 (bank 0
-  ring_reading stuck at 1) is proved to change no output of the bank and its
-  ring crossing (tests/mutant_proof, SymbiYosys), and the stuck-at-0 mutant
-  is refuted as the bad input.
-- Constraints for modes func and shift (sdc, constrained, exceptions pass).
-  In shift the tester holds both resets released.
-- The flow to GDS and the hand-off views (`make views`), with clock trees
-  built by clustering and balanced level by level (specification, section
-  Clock trees).
-- Shift timing of the FIFO slot registers: the flow holds the clock gates'
-  test enables at 0 in shift, as sign-off times them (flow/shift_gates.tcl).
-- An ECO stage in two rounds on the routed database (flow/eco.tcl,
-  eco_apply.tcl, eco_legs.tcl, eco_route.tcl). It swaps the 28 clock root
-  cells to SLVT, moves the clock muxes' test legs so that all scan_clk sinks
-  fall within 60 ps, repairs hold at FF in both modes and slew at SS without
-  the hold buffers, routes the changed and marker nets again, and repeats the
-  repairs on the first round's extracted routes.
-- Timing models measured by the flow, a max and a min library per corner
-  (flow/timing_model.tcl), with arcs on every port.
+  ring_reading stuck at 1) is proved to change no output of the bank and
+  its ring crossing (tests/mutant_proof, SymbiYosys), and the stuck-at-0
+  mutant is refuted as the bad input.
+- Constraints for modes func and shift. In shift the tester holds both
+  resets released.
+- The flow to GDS with clock trees built by clustering and balanced level
+  by level, clock nets kept on M5 to M7 through global routing, an ECO
+  stage in two rounds on the routed database, and timing models measured
+  by the flow (specification, section Clock trees; R31 record).
 - The project's own checks, each seen to fail on its bad input
-  (`make own-checks-negative`).
+  (`make own-checks-negative`, 13 cases). The scan shift check also walks
+  each chain in the netlist and holds its head, tail and clock to the chain
+  report, since eleven clk_core chains have one length and a check of
+  lengths alone passed a chain order that the report did not give.
 
 ### Open
 
-- The root balance's cap can let a root pass the latest by up to 10 ps, and
-  the divider cells are placed by name rather than by connection (design
-  review, findings CR-1, CR-2 and CR-6). A rule that caps at the first
-  round's latest root and prefers one step is on the branch div-sync-port,
-  tried at the tree stage only.
-- The timing model's ring clock is up to 7.8 ps early at SS against flat
-  timing with a BUFx2 driver (R31), inside the 10 ps tolerance (finding CR-4).
-- The tree stage balances the roots with LVT cells that the ECO then swaps
-  (design review CT-1 and CT-2), and the test legs are balanced only in the
-  ECO, after routing's shift hold repair put 702 hold buffers on the slot to
-  stream word paths. Findings CL-1 to CL-6, CL-8 to CL-10 of the test-leg
-  review are open, among them a prediction that ignores tap loading (CL-1)
-  and a first ECO round that reads parasitics from before the legs move
-  (CL-2).
-- 8,770 hold buffers (R31), most of them on scan paths at FF, because the chains
-  are stitched before the trees exist (design review CT-5).
-- Routing's electrical repair can still choose the HB hold buffers, which
-  the ECO now keeps out of its own repair.
-- Design review findings CT-4, CT-6, CT-7 and CT-9 to CT-11.
-- div_sync still has its sampling register on the clock root, with a
-  timing offset in the sign-off configuration. The branch div-sync-port
-  adds a port register on the core tree, with its design review (DS-1 to
-  DS-6) and interface rules, and `make ci` passes there. Its two clean
-  builds (R32, R33) stopped in global routing: the new placement leaves
-  overflow among the clock root cells in the bottom row of routing cells,
-  and the router detours the clock root nets around it. With every cell
-  of the bottom rows near the root moved north in a scratch trial, that
-  overflow went and setup on the first routes rose from -436.7 to
-  +24.1 ps; moving the root cells alone did not help (R33 record).
-- The abstract blocks every layer over the whole tile, so the chip cannot
-  route over it (integration notes, section Keep-outs).
+- 8,770 HB hold buffers (15.7 % of the cells), 5,598 of them on SI pins
+  alone, because the chains are stitched before the trees exist (design
+  review CT-5). This is carried into release 1.2.
+- Carried into the div_sync ECO: the port register on the core tree. Its
+  full-flow builds R32 and R33 stopped in global routing on overflow among
+  the clock root cells in the bottom rows, whose cause is not known
+  (eco/div_sync_port).
+- Known limits of release 1.1 (release note): the timing model's ring clock
+  is up to 7.8 ps early at SS; chip signals may cross the tile on M9 only,
+  and the views hold no coupling from them; SRAM timing rests on typical
+  views; the shift SDC of the views lacks the clock gates' SE case.
 - Why an incremental global route that rips up many nets leaves the clock
   layer range is not known; the flow detects it from the route guides and
   routes all nets again (R31 record).
-
-signoff/pending lists each miss with its figure; after R31 it has none.
 
 ## Using it
 
@@ -141,12 +125,15 @@ at `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks, the proof for mutant 31, model, clock phase simulation, flow through placement, placed-design checks and their bad inputs |
+| `make ci` | the test command: function checks, the proof for mutant 31, model, clock phase simulation, the ECO patches on a copy, flow through placement, placed-design checks and their bad inputs |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages into `build/flow` (`FLOW_DIR`, `THREADS`) |
 | `make flow-check`, `floorplan-check`, `early` | checks of the placed database |
 | `make cts`, `route`, `eco`, `finish`, `views` | clock trees, routing, ECO stage, final netlist and GDS, hand-off views in build/flow/views |
 | `make signoff` | rebuild from a clean `build/flow` to GDS, then `signoff run signoff/wfm_tile.toml --record`, the hand-off views, the own checks and the pictures |
 | `make signoff-run` | the same without the clean start, keeping stages whose inputs are unchanged |
+| `make release` | after `make signoff`: `signoff run --release` on the same build into build/release, with the views' sizes and hashes |
+| `make stage-hashes` | a hash of every stage output in build/flow/stage_hashes.txt, to compare two builds |
+| `make eco-copy ECO=div_sync_port` | a copy of the committed tree with an ECO's patches applied, in build/eco |
 | `make own-checks`, `own-checks-negative` | the project's own checks, and each on its bad input |
 | `python3 model/wfm_model.py check` | reference model: margins, mixed case, sweep |
 | `bash tests/clock_phase/run.sh rtl` or `NETLIST` | divided clocks in phase after div_sync, on the RTL or a netlist |
@@ -166,12 +153,13 @@ at `$FLOW_HOME`.
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | scripts/, tests/ | own checks, simulations and their cases |
-| doc/ | specification, interface, integration notes, design review |
+| doc/ | specification, interface, integration notes, design review, release notes |
+| eco/ | patches of planned ECOs, applied to a copy |
 | runs/ | table of runs and run records |
 
 `doc/images/wfm_tile_routed.png` is the routed view that `make signoff`
 writes from the GDS (`build/flow/6_final.png`, flow/picture.py), and
 `doc/images/wfm_tile_readme.png` the small picture
 (`build/flow/6_final_readme.png`, flow/picture_readme.tcl and .py), both from
-run R31. `doc/images/wfm_tile_place.png` is written by `make picture-place`
+run R34. `doc/images/wfm_tile_place.png` is written by `make picture-place`
 from a placed database (run R08).
