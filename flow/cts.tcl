@@ -793,6 +793,9 @@ for {set round 0} {$round < 40} {incr round} {
   set ring_root [add_delay $ring_root $delay_cell]
 }
 
+# SCAN CHAINS IN TREE ORDER
+source flow/scan_reorder.tcl
+
 write_db $flow_dir/5_1_tree.odb
 
 source flow/report.tcl

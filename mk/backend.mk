@@ -1,6 +1,6 @@
 # BACK END INPUTS
 BACKEND_SCRIPTS := flow/report.tcl $(SETTINGS) $(LIBERTY) $(CONSTRAINTS)
-CTS_INPUTS := flow/cts.tcl flow/cts_repair.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
+CTS_INPUTS := flow/cts.tcl flow/scan_reorder.tcl flow/cts_repair.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl flow/shift_gates.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/5_cts.odb
 ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_legs.tcl flow/shift_gates.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
 FINISH_INPUTS := flow/finish.tcl flow/final_report.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb

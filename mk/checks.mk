@@ -8,22 +8,25 @@ OWN_OPENROAD := openroad -no_init -no_splash -exit -threads 1
 OWN_MODES := func shift
 OWN_CORNERS := SS FF
 OWN_SIGNOFF_PARASITICS ?= build/signoff/wfm_tile/parasitics
-OWN_CHAIN_REPORT ?= $(FLOW_DIR)/reports/4_scan_chains.rpt
 
 # JUDGED DATABASES
 # The routed database is judged with the parasitics that signoff extracts
 # (OWN_PARASITICS holds SS.spef and FF.spef). Until it exists, the clock checks
 # read the clock tree database with estimated parasitics (OWN_PARASITICS empty),
-# and the scan shift reads the placed netlist.
+# and the scan shift reads the placed netlist. The chains are stitched again
+# in tree order at the tree stage, so the routed netlist has the order of
+# 5_scan_chains.rpt and the placed one that of 4_scan_chains.rpt.
 ifneq ($(wildcard $(FLOW_DIR)/6_final.odb),)
 OWN_CLOCK_DB ?= $(FLOW_DIR)/6_final.odb
 OWN_PARASITICS ?= $(OWN_SIGNOFF_PARASITICS)
 OWN_SCAN_DB ?= $(FLOW_DIR)/6_final.odb
+OWN_CHAIN_REPORT ?= $(FLOW_DIR)/reports/5_scan_chains.rpt
 OWN_FINAL_DB ?= $(FLOW_DIR)/6_final.odb
 else
 OWN_CLOCK_DB ?= $(FLOW_DIR)/5_cts.odb
 OWN_PARASITICS ?=
 OWN_SCAN_DB ?= $(FLOW_DIR)/4_place.odb
+OWN_CHAIN_REPORT ?= $(FLOW_DIR)/reports/4_scan_chains.rpt
 OWN_FINAL_DB ?=
 endif
 OWN_SLVT_DB ?= $(or $(lastword $(wildcard $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/5_cts.odb $(FLOW_DIR)/6_final.odb)),$(FLOW_DIR)/6_final.odb)
