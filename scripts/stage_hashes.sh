@@ -13,7 +13,7 @@ trap 'rm -rf "$work"' EXIT
 
 outputs=(
   1_synth.v 2_floorplan.odb 3_pdn.odb 4_1_global.odb 4_place.odb reports/4_scan_chains.rpt
-  5_1_tree.odb 5_2_slow.odb 5_3_fast.odb 5_cts.odb
+  5_1_tree.odb reports/5_scan_chains.rpt 5_2_slow.odb 5_3_fast.odb 5_cts.odb
   6_1_1_slow.odb 6_1_2_fast.odb 6_1_3_shift.odb 6_1_4_shift.odb 6_1_5_slow.odb 6_1_grt.odb 6_route.odb
   6_eco_setup.spef 6_eco_swaps.txt 6_eco_setup.odb 6_eco_hold.spef 6_eco_legs.odb 6_eco_hold_func.odb
   6_eco_hold.odb 6_eco_routed.odb 6_eco_first.odb 6_eco_second.spef 6_eco2_hold_func.odb 6_eco2_hold.odb
