@@ -120,6 +120,13 @@ signoff-run:
 stage-hashes:
 	scripts/stage_hashes.sh $(FLOW_DIR) $(THREADS) > $(FLOW_DIR)/stage_hashes.txt
 
+# HOLD BUFFER SPLIT
+# Every hold buffer of the finished layout by the step that inserted it and
+# the endpoints that it delays, and the scan links by the lowest tree level
+# that their two registers share.
+hold-buffer-split:
+	scripts/hold_buffer_split.sh $(FLOW_DIR) $(FLOW_DIR)/hold_buffers $(THREADS)
+
 # RELEASE
 # The release bars on the build that make signoff left, with an output folder
 # of their own so that the signed-off run's report stays. The views' sizes
@@ -137,4 +144,4 @@ release:
 	git rev-parse HEAD > $(RELEASE_DIR)/commit.txt
 	git status --porcelain --untracked-files=no >> $(RELEASE_DIR)/commit.txt
 
-.PHONY: cts route eco finish views signoff signoff-run stage-hashes release
+.PHONY: cts route eco finish views signoff signoff-run stage-hashes hold-buffer-split release
