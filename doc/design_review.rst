@@ -14,7 +14,8 @@ or accepted for release 1.1, with the reason and what it means for the
 chip. The accepted ones are the known limits of the release note. The two
 later jobs are release 1.2 (hold-buffer recovery: scan chains ordered after
 the clock trees) and the div_sync ECO after it (eco/div_sync_port). R34 is
-the release run of release 1.1.
+the release run of release 1.1, and R35 that of release 1.2, where the
+decisions on CT-3, CT-5, CT-6 and CL-2 were taken again.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +248,11 @@ at TT, so neither appears below.
        FIFO area at placement.
      - sign-off hold at FF in modes func and shift. The own crossing check
        judges only the size of the spread, not its direction, so it cannot
-       show this. Hold passes in R34. Carried into release 1.2: 1,914 hold
-       buffers protect only stream word pins in R31 (measured on its
-       databases)
+       show this. Hold passes in R34. Carried into release 1.2, where 1,914
+       hold buffers protected only stream word pins (R31's databases).
+       Accepted for release 1.2: its hold-buffer target was met without
+       this change, and 1,356 hold buffers protect stream word pins in R35.
+       They cost area inside the tile only
    * - CT-4
      - moderate
      - Mode shift at SS. The test-leg loop compares the divider output, taken
@@ -286,10 +289,12 @@ at TT, so neither appears below.
        netlist, so that the scan shift simulation and the placed-design check
        read the new order.
      - sign-off hold in mode shift at FF; scan shift simulation on the
-       reordered chains. Hold passes in R34 with hold buffers. Carried into
-       release 1.2: in R31, 5,598 hold buffers protect SI pins alone, and all
-       but 6 of them were inserted in func passes, because the scan flop's
-       SI hold check does not depend on SE
+       reordered chains. Hold passes in R34 with hold buffers. In R31, 5,598
+       hold buffers protect SI pins alone, and all but 6 of them were
+       inserted in func passes, because the scan flop's SI hold check does
+       not depend on SE. Fixed in release 1.2: the chains are stitched again
+       in tree order at the tree stage (flow/scan_reorder.tcl), and in R35
+       84 hold buffers protect SI pins alone, 2,432 in all
    * - CT-6
      - moderate
      - SRAM hold at FF. Each SRAM clock buffer hangs on the tap net beside the
@@ -305,8 +310,9 @@ at TT, so neither appears below.
        an early target in the tap balance. Setup allows it, with 210 ps of
        slack into the SRAM pins and 508 ps out of them at SS.
      - sign-off hold at FF in mode func, passes in R34; nothing places the
-       SRAM clock against its channel. Carried into release 1.2: 211 hold
-       buffers protect SRAM inputs in R31
+       SRAM clock against its channel. Carried into release 1.2, and
+       accepted there: 216 hold buffers protect SRAM inputs in R35, and the
+       hold-buffer target was met without this change
    * - CT-7
      - moderate
      - The balance is judged once, at SS, on estimated wire. Delay cells stand
@@ -429,9 +435,9 @@ at the three mux outputs came out the same on both databases.
        shift figures rest on the second round.
      - Run the legs pass, and route its few nets, ahead of the FF
        extraction.
-     - carried into release 1.2, which changes the shift hold repair; in
-       release 1.1 the second round repairs on extracted routes, and shift
-       hold passes in R34
+     - carried into release 1.2 and accepted there: the second round
+       repairs on extracted routes, shift hold passes in R35, and the ECO's
+       shift passes inserted one hold buffer
    * - CL-3
      - should fix
      - No flow step measures the legs once they are routed.

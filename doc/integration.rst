@@ -4,13 +4,15 @@ Integration notes
 The chip carries four ``wfm_tile`` instances. Each is a hard block of
 220.428 x 169.560 um, built flat in the ASAP7 kit, with signals on M7 and below
 and its supply pins on M8 and M9. Ports, protocols and reset behaviour are
-defined in the interface specification. Release 1.1 is the layout of run
-R34, a clean build of c0e1a79 that gave ``SIGNOFF PASS`` and passed the
-release bars, with every clock target met (clk_core insertion 334.8 ps at
+defined in the interface specification. Release 1.2 is the layout of run
+R35, a clean build of 44beea9 that gave ``SIGNOFF PASS`` and passed the
+release bars, with every clock target met (clk_core insertion 342.8 ps at
 SS) and a timing model within 10 ps on every sampled arc (section Timing
-model). R34 reproduced R31's layout exactly. Other figures below come from
-the run that they name, R28 (flow files of commit 86db6d7) where none is
-named.
+model). It differs from release 1.1 (run R34, commit c0e1a79, which
+reproduced R31's layout exactly) in the order of the scan chains (section
+Scan) and in its hold buffers, not in its ports. Other figures below come
+from the run that they name, R28 (flow files of commit 86db6d7) where none
+is named.
 
 Tiles on the chip
 -----------------
@@ -151,16 +153,21 @@ enables are held at 0, and the scan ports keep a 0.5 ns budget against their
 chain's clock.
 
 ========  ===========  =====================
-chains    clock        flops per chain (R22)
+chains    clock        flops per chain (R35)
 ========  ===========  =====================
-0 to 10   clk_core     997 or 998
-11 to 13  clk_half     581, 581, 582
+0 to 10   clk_core     997
+11 to 13  clk_half     582, 581, 581
 14        clk_quarter  160
 15        clk_ring     184
 ========  ===========  =====================
 
-R22 stitched 13,058 flops (build/flow/reports/4_scan_chains.rpt), and the
-scan-shift own check passed on all 16 chains over 1,254 shift cycles.
+From release 1.2 the chains are stitched twice: by position at placement
+(build/flow/reports/4_scan_chains.rpt), and again in the order of the clock
+trees at the tree stage (build/flow/reports/5_scan_chains.rpt), which is
+the order of the routed netlist and of the views. A tester's patterns must
+follow the second report. In R35 the scan shift check passed on all 16
+chains and 13,055 flops over 1,253 shift cycles, with every chain's head,
+tail and clock as the report gives.
 
 In shift, scan_en holds the SE pin of every FIFO clock gate at 1, and
 OpenSTA then passes no rising edge through the gate, so 6,192 FIFO slot

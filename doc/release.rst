@@ -2,6 +2,45 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 of ``wfm_tile`` is the layout of run R35, a ``make signoff
+THREADS=7`` of commit 44beea9 in a clean clone with an empty build folder,
+followed by ``make release THREADS=7`` on the same build:
+
+* ``make signoff``: ``SIGNOFF PASS wfm_tile: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record``, every own check
+  passed, and runs/signoff.csv was written again from this run.
+* ``make release``: ``SIGNOFF PASS wfm_tile: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults``, with the lock and the record check passing.
+
+It changes area and power, not function. 44beea9 is release 1.1's commit
+with the scan chains stitched again in the order of the clock trees at the
+tree stage (flow/scan_reorder.tcl). The RTL, the testbench and the
+constraints are those of release 1.1. Against release 1.1 it has 2,432
+hold buffers instead of 8,770, 49,803 cells instead of 56,034, and
+80.48 mW instead of 80.54 mW on the workload at TT (R35 record).
+
+For the chip:
+
+* The scan chains have a new order. Test patterns must follow
+  reports/5_scan_chains.rpt of the build (integration notes, section Scan).
+  The ports, the share of chains per clock and the chain lengths within a
+  clock are unchanged.
+* The views are those of release 1.1 in kind, made by the same generators,
+  from R35's database.
+
+The known limits of release 1.1 stand, with the timing model's ring clock
+now up to 7.9 ps early at SS and 3.0 ps at FF. CT-3, CT-6 and CL-2, carried
+into this release, are accepted here: the hold-buffer target was met
+without them, and 1,356 hold buffers remain on the slot to stream word
+crossing and 216 on SRAM inputs, inside the tile. The div_sync ECO
+(eco/div_sync_port) is still to come.
+
+Release 1.1 stays buildable from its commit c0e1a79 with the two commands
+of its section.
+
 Release 1.1
 ===========
 

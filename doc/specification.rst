@@ -646,6 +646,15 @@ stage. Macros are not scanned. The scan ports stand in the RTL, with scan_out
 tied low until the flow stitches the chains, and each scan_out port is driven
 by a buffer of its own beside its pin.
 
+The chains are stitched at placement by position, and again at the tree
+stage in the order of the clock trees: each domain spine by spine, trunk by
+trunk, tap by tap and leaf by leaf, with the same share of chains per clock
+and balanced lengths (flow/scan_reorder.tcl). A scan link then mostly joins
+two registers on one leaf, so the skew and derates of the upper tree levels
+do not act on it. This matters in func as much as in shift, because the hold
+check on SI does not depend on SE. It took the hold buffers from 8,770 to
+2,432 (runs R34 and R35).
+
 The three registers on the clk_core root (the two divider registers and the
 div_sync register) stay plain flops outside the chains. On a chain, the scan
 path from a divider register into a late core-tree register took hold

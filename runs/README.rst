@@ -362,6 +362,16 @@ run follows the table.
      - DRC, LVS and routing pass; 0 markers
      - 56,034 (15,415 buffers)
      - 9,489.6
+   * - R35 release 1.2, scan chains in tree order
+     - 44beea9, clean clone, then ``make release``
+     - sign-off and release bars, SIGNOFF PASS both; every own check passes
+     - +31.3
+     - 0
+     - +2.9 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 49,803 (9,184 buffers, 2,432 HB)
+     - 8,855.5
 
 R34's release run (``make release``, on the build of ``make signoff``)
 added the lock and the record check to the verdict, and the record held

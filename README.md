@@ -11,60 +11,69 @@ result bus passes through in two clk_core stages.
 
 ![layout: macro band, cells and clock trees](doc/images/wfm_tile_readme.png)
 
-The tile after routing (run R34): the ten SRAM macros in the band across the
+The tile after routing (run R35): the ten SRAM macros in the band across the
 middle, the placed cells shaded by density, and each clock's tree drawn from
 driver to the buffers it feeds (not the routed wires). The full routed view
 is doc/images/wfm_tile_routed.png.
 
 ## Status
 
-**Release 1.1 is signed off.** Run R34, a `make signoff THREADS=7` of
-commit c0e1a79 from a clean clone with an empty build folder, gave
+**Release 1.2 is signed off.** Run R35, a `make signoff THREADS=7` of
+commit 44beea9 from a clean clone with an empty build folder, gave
 `SIGNOFF PASS wfm_tile: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and `make release` on the same build
-(`signoff run --release`) gave `SIGNOFF PASS wfm_tile: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`. The project's own
-checks all passed in the same run. The table below comes from R34, whose
-stage outputs equal R31's at every stage (R34 record), so its figures are
-R31's. The release note is doc/release.rst. Later commits change checks,
-tools, documents and run records; section Open says which change a stage
-input. signoff/pending is empty.
+rebuilt, levels, faults, record`, and `make release` on the same build gave
+`SIGNOFF PASS wfm_tile: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`. The project's own checks all passed in the same
+run, and the table below comes from it. Release 1.2 is release 1.1 with the
+scan chains stitched again in the order of the clock trees, which took the
+hold buffers from 8,770 to 2,432 (R35 record). Later commits change
+checks, tools, documents and run records only. signoff/pending is empty.
+
+**Release 1.1** is run R34, a clean build of commit c0e1a79, with both
+verdicts `SIGNOFF PASS` (28 checks, then 29 with the lock and the record).
+Its stage outputs equal R31's at every stage. The release notes are
+doc/release.rst.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R34 |
-| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R34 |
+| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R35 |
+| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R35 |
 | refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model |
-| bench, coverage, mutants | all pass | pass; sign-off's mutants 30 of 30, 100 % of lines and 98.0 % of branches; own mutants 29 of 30, survivor 31 proved to change no output | R34; `make ci` |
-| cells after routing, taps and fill aside | about 50,000 planned | 56,034 (15,415 buffers, 8,770 of them HB hold buffers) | R34 |
-| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R34 |
-| setup WNS, signoff | 0 | +42.0 ps SS, +206.0 TT, +252.8 FF | R34 |
-| hold WNS, signoff, func and shift | 0 | +17.9 ps SS, +9.8 TT, +3.9 FF, the same in shift | R34 |
-| skew inside each clock | 80 ps | 62.0 ps (scan_clk, shift SS); 43.0 clk_core, 30.6 clk_half, 22.9 clk_quarter, 20.3 clk_ring in func SS; own check | R34 |
-| launch and capture spread, worst pair | 80 ps | 49.9 ps (clk_core to clk_half, shift SS); own check | R34 |
-| insertion delay, SS | 350 / 420 ps | 334.8 clk_core, 351.3 clk_half, 318.3 clk_quarter; own check | R34 |
-| clock-pin slew, TT | 60 ps | 34.1 ps | R34 |
-| port skew | 50 to 500 ps by clock | at most 19.2 ps (clk_half, bar 100); scan_clk 38.8 ps against 500 | R34 |
-| slew limit, SS | 320 ps | 0 pins over, worst 255.1 ps | R34 |
-| static IR drop | 2.5 % per rail | 1.29 % VDD, 1.76 % VSS | R34 |
-| detailed route markers | 0 | 0 | R34 |
-| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R34 |
-| crossings, equivalence, gate simulation | pass | pass | R34 |
-| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,055 flops; phase on the RTL and on the final netlist, seeds 1 to 4 | R34 |
-| SLVT share | at most 25 % | 1.9 % | R34 |
-| timing model against flat timing | 10 ps | -7.8 ps SS and -3.1 ps FF (ring_in arcs), 0 of 102 arcs over; own check | R34 |
-| abstract against the keep-outs | as stated | M1 to M7 blocked, M8 open on its 30 straps, M9 open; 1,236 of 1,236 signal pins as in the DEF; own check | R34 |
-| power, TT workload | reported | 80.5 mW | R34 |
+| bench, coverage, mutants | all pass | pass; sign-off's mutants 30 of 30, 100 % of lines and 98.0 % of branches; own mutants 29 of 30, survivor 31 proved to change no output | R35; `make ci` |
+| cells after routing, taps and fill aside | about 50,000 planned; at most 51,000 for release 1.2 | 49,803 (9,184 buffers, 2,432 of them HB hold buffers, against 8,770 in R34) | R35 |
+| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R35 |
+| setup WNS, signoff | 0 | +31.3 ps SS, +204.0 TT, +250.9 FF | R35 |
+| hold WNS, signoff, func and shift | 0 | func +23.2 ps SS, +14.9 TT, +2.9 FF; shift +23.5, +14.9, +2.9 | R35 |
+| skew inside each clock | 80 ps | 50.5 ps (clk_core, func SS; scan_clk in shift SS the same); 33.0 clk_half, 21.9 clk_quarter, 20.9 clk_ring in func SS; own check | R35 |
+| launch and capture spread, worst pair | 80 ps | 45.0 ps (clk_core to clk_half, func SS); own check | R35 |
+| insertion delay, SS | 350 / 420 ps | 342.8 clk_core, 351.9 clk_half, 322.0 clk_quarter; own check | R35 |
+| clock-pin slew, TT | 60 ps | 33.6 ps | R35 |
+| port skew | 50 to 500 ps by clock | at most 18.6 ps (clk_half, bar 100); scan_clk 18.7 ps against 500 | R35 |
+| slew limit, SS | 320 ps | 0 pins over, worst 268.5 ps | R35 |
+| static IR drop | 2.5 % per rail | 1.29 % VDD, 1.72 % VSS | R35 |
+| detailed route markers | 0 | 0 | R35 |
+| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R35 |
+| crossings, equivalence, gate simulation | pass | pass | R35 |
+| scan shift, four-state, clock phase | pass | pass, 16 chains, 13,055 flops in tree order, heads, tails and clocks as reported; phase on the RTL and on the final netlist, seeds 1 to 4 | R35 |
+| SLVT share | at most 25 % | 2.1 % | R35 |
+| timing model against flat timing | 10 ps | -7.9 ps SS and -3.0 ps FF (ring_in arcs), 0 of 102 arcs over; own check | R35 |
+| abstract against the keep-outs | as stated | M1 to M7 blocked, M8 open on its 30 straps, M9 open; 1,236 of 1,236 signal pins as in the DEF; own check | R35 |
+| power, TT workload | below 80.5 mW for release 1.2 | 80.48 mW (R34: 80.54) | R35 |
 
 runs/ holds the table of all runs and a record of each that decided
-something; runs/signoff.csv holds the figures that R34 recorded (equal to
-R31's). Paths through the SRAMs are estimates, since their timing views are
+something; runs/signoff.csv holds the figures that R35 recorded. Paths through the SRAMs are estimates, since their timing views are
 typical only.
 
 ### Closed
 
-- Release 1.1: the signed-off layout and its hand-off views, two commands
-  from a clean checkout (`make signoff`, then `make release`).
+- Releases 1.1 and 1.2: signed-off layouts with their hand-off views, each
+  two commands from a clean checkout of its commit (`make signoff`, then
+  `make release`).
+- Hold-buffer recovery (release 1.2): the scan chains are stitched again in
+  tree order at the tree stage, so 12,138 of 13,055 links share a leaf
+  (3,995 before). HB hold buffers fell from 8,770 to 2,432, cells from
+  56,034 to 49,803 and power from 80.54 to 80.48 mW, with every check still
+  passing (R35 record, `make hold-buffer-split`).
 - A repeatable build at a fixed thread count: R34 and R31 agree at every
   stage output, by DEF and route guides for the databases
   (`make stage-hashes`). A different thread count gives another layout from
@@ -74,13 +83,13 @@ typical only.
   where the chip's M8 and M9 grid must lie. The own abstract check compares
   the abstract with the final DEF and fails on release 1.0's abstract.
 - Every design review finding has a decision: fixed with its run, carried
-  into a named later job, or accepted for release 1.1 with its reason (doc/,
-  design review). The accepted ones are the release note's known limits.
+  into a named later job, or accepted with its reason (doc/, design
+  review). The accepted ones are the release notes' known limits.
 - The div_sync port register is kept as patches for a later functional ECO
   (eco/div_sync_port, `make eco-copy`), with its review rows DS-1 to DS-6
   and the root balance rule of CR-1 and CR-2. CI applies them to a copy.
 - Specification, interface specification, integration notes, the design
-  reviews, and the release notes of releases 1.0 and 1.1.
+  reviews, and the release notes of releases 1.0, 1.1 and 1.2.
 - Reference model, full RTL at D = 6 (frozen), the testbench (locked),
   coverage and mutants; sign-off's design, bench, coverage, mutants, equiv,
   rtl, gatesim, crossings and structure pass. Mutant 31 (bank 0
@@ -101,15 +110,16 @@ typical only.
 
 ### Open
 
-- 8,770 HB hold buffers (15.7 % of the cells), 5,598 of them on SI pins
-  alone, because the chains are stitched before the trees exist (design
-  review CT-5). This is carried into release 1.2.
+- 2,432 HB hold buffers remain: 1,356 on the slot to stream word crossing
+  (CT-3), 216 on SRAM inputs (CT-6) and 84 on SI pins alone. Release 1.2
+  met its target without changing the first two, which stay accepted.
 - Carried into the div_sync ECO: the port register on the core tree. Its
   full-flow builds R32 and R33 stopped in global routing on overflow among
   the clock root cells in the bottom rows, whose cause is not known
   (eco/div_sync_port).
-- Known limits of release 1.1 (release note): the timing model's ring clock
-  is up to 7.8 ps early at SS; chip signals may cross the tile on M9 only,
+- Known limits of releases 1.1 and 1.2 (release notes): the timing
+  model's ring clock is up to 7.9 ps early at SS (R35); chip signals may
+  cross the tile on M9 only,
   and the views hold no coupling from them; SRAM timing rests on typical
   views; the shift SDC of the views lacks the clock gates' SE case.
 - Why an incremental global route that rips up many nets leaves the clock
@@ -133,6 +143,7 @@ at `$FLOW_HOME`.
 | `make signoff-run` | the same without the clean start, keeping stages whose inputs are unchanged |
 | `make release` | after `make signoff`: `signoff run --release` on the same build into build/release, with the views' sizes and hashes |
 | `make stage-hashes` | a hash of every stage output in build/flow/stage_hashes.txt, to compare two builds |
+| `make hold-buffer-split` | every HB hold buffer by the step that inserted it and the endpoints it protects, in build/flow/hold_buffers |
 | `make eco-copy ECO=div_sync_port` | a copy of the committed tree with an ECO's patches applied, in build/eco |
 | `make own-checks`, `own-checks-negative` | the project's own checks, and each on its bad input |
 | `python3 model/wfm_model.py check` | reference model: margins, mixed case, sweep |
@@ -161,5 +172,5 @@ at `$FLOW_HOME`.
 writes from the GDS (`build/flow/6_final.png`, flow/picture.py), and
 `doc/images/wfm_tile_readme.png` the small picture
 (`build/flow/6_final_readme.png`, flow/picture_readme.tcl and .py), both from
-run R34. `doc/images/wfm_tile_place.png` is written by `make picture-place`
+run R35. `doc/images/wfm_tile_place.png` is written by `make picture-place`
 from a placed database (run R08).
