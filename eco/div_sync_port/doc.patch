@@ -105,9 +105,9 @@
  
  The tree stage runs on one thread, and its result repeats exactly. The
  divider cells are placed in the order of their names. Up to run R28 they
-@@ -639,12 +668,14 @@
- tied low until the flow stitches the chains, and each scan_out port is driven
- by a buffer of its own beside its pin.
+@@ -655,12 +684,14 @@
+ check on SI does not depend on SE. It took the hold buffers from 8,770 to
+ 2,432 (runs R34 and R35).
  
 -The three registers on the clk_core root (the two divider registers and the
 -div_sync register) stay plain flops outside the chains. On a chain, the scan
