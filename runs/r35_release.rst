@@ -156,10 +156,114 @@ regions, farther from the scan ports: the worst output setup at SS in func
 is scan_out[8] at +77.7 ps (R34: scan_out[1] at +238.0 ps), and the worst
 hold at SS is a scan_in port into its first SI pin at +23.2 ps.
 
-The hold buffers of R35 by the step that inserted them and the endpoints
-they protect (``make hold-buffer-split``):
+The hold buffers by the step that inserted them and the endpoints they
+protect (``make hold-buffer-split``), first on R31's databases, which R34
+reproduced, then on R35's. A cell counts under SI only when every endpoint
+that it reaches, through buffers and logic, is an SI pin.
 
-.. list-table:: Hold buffers of 6_final.odb by inserting step and endpoint
+.. list-table:: R31 and R34: hold buffers by inserting step and endpoint
+   :header-rows: 1
+
+   * - step
+     - SI only
+     - SI and functional
+     - stream word D
+     - SRAM inputs
+     - other register D
+     - other
+     - total
+   * - 5_2_slow (cts_repair slow, SS)
+     - 343
+     - 0
+     - 0
+     - 0
+     - 392
+     - 0
+     - 735
+   * - 5_3_fast (cts_repair fast, FF)
+     - 3,034
+     - 104
+     - 135
+     - 137
+     - 34
+     - 122
+     - 3,566
+   * - 6_1_1_slow (route global, SS func)
+     - 15
+     - 0
+     - 27
+     - 0
+     - 0
+     - 0
+     - 42
+   * - 6_1_2_fast (route fast, FF func)
+     - 2,183
+     - 204
+     - 1,651
+     - 73
+     - 78
+     - 5
+     - 4,194
+   * - 6_1_3_shift (route shift_fast, FF shift)
+     - 6
+     - 0
+     - 3
+     - 0
+     - 104
+     - 0
+     - 113
+   * - 6_1_grt (route fast_final, FF func)
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 2
+   * - 6_eco_hold_func (eco_route hold, FF func)
+     - 14
+     - 0
+     - 44
+     - 0
+     - 1
+     - 1
+     - 60
+   * - 6_eco_hold (eco_route hold_shift, FF shift)
+     - 0
+     - 0
+     - 44
+     - 0
+     - 1
+     - 0
+     - 45
+   * - 6_eco2_hold_func (eco_route hold2, FF func)
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2
+   * - 6_eco2_hold (eco_route hold_shift2, FF shift)
+     - 0
+     - 0
+     - 10
+     - 0
+     - 1
+     - 0
+     - 11
+   * - total
+     - 5,598
+     - 308
+     - 1,914
+     - 211
+     - 611
+     - 128
+     - 8,770
+
+R35:
+
+.. list-table:: R35: hold buffers by inserting step and endpoint
    :header-rows: 1
 
    * - step
