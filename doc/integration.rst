@@ -262,7 +262,7 @@ build/flow/views, with one OpenROAD run for each corner or mode
 file                   view                                          pass
 =====================  ============================================  =====
 wfm_tile.gds           layout, copied from 6_final.gds
-wfm_tile.lef           abstract, ``write_abstract_lef``              SS
+wfm_tile.lef           abstract, section Keep-outs                   SS
 wfm_tile.v             final netlist without fill and taps
 wfm_tile_SS.spef       parasitics, ``extract_parasitics``            SS
 wfm_tile_FF.spef       parasitics, ``extract_parasitics``            FF
