@@ -706,7 +706,8 @@ wfm_engine (clk_core), parameter DEPTH
 
 .. code-block:: systemverilog
 
-   input  [15:0]  cmd_word, input cmd_toggle,
+   input  [7:0]   cmd_index,          // cmd_word[7:0] of the command port
+   input          cmd_toggle,
    output         ack_toggle, output busy,
    output         desc_req,           // one-cycle pulse
    output [7:0]   desc_index,
@@ -719,7 +720,6 @@ wfm_engine (clk_core), parameter DEPTH
    output         head_insert,        // FIFO writes head_word in this cycle
    output [127:0] head_word,
    output         fill_last,          // the word written in this cycle is the last
-   output [7:0]   start_delay,        // held for the FIFO's start timer
    input  [2:0]   freed_count,        // clk_half: slots freed, modulo 8
    input          stream_active,      // clk_half: the stream has started and not ended
    input          done_toggle         // clk_half: flips after the last word's second beat
@@ -757,7 +757,7 @@ wfm_fifo, parameters DEPTH and START_LATENCY
    input          fill_valid, input [127:0] fill_data,
    input          head_insert, input [127:0] head_word, input fill_last,
    input          go,                 // clk_quarter
-   input  [7:0]   start_delay,
+   input  [7:0]   start_delay,        // clk_quarter: cmd_word[15:8] of the command port
    output [63:0]  sample_data, output sample_valid,
    output [2:0]   freed_count, output stream_active, output done_toggle,
    output         underflow           // one clk_half cycle per missed beat

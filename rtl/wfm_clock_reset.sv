@@ -100,7 +100,13 @@ module wfm_clock_reset (
     .reset     (ring_reset_core)
   );
 
-  wfm_reset_sync u_core_reset_ring_sync (
+  // The ring side reads the core reset as data (the 0x80 answer and the
+  // node's next state) and clears none of the registers it steers, so its
+  // synchronizer ends in a register stage: every register it steers then sees
+  // one value, which changes on clk_ring edges only.
+  wfm_reset_sync #(
+    .DATA_STAGE (1'b1)
+  ) u_core_reset_ring_sync (
     .clk       (clk_ring_tree),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),

@@ -4,7 +4,7 @@ module wfm_engine #(
 ) (
   input  logic         clk,
   input  logic         core_reset,
-  input  logic [15:0]  cmd_word,
+  input  logic [7:0]   cmd_index,        // cmd_word[7:0] of the command port
   input  logic         cmd_toggle,
   output logic         ack_toggle,
   output logic         busy,
@@ -24,7 +24,6 @@ module wfm_engine #(
   output logic         head_insert,
   output logic [127:0] head_word,
   output logic         fill_last,
-  output logic [7:0]   start_delay,
   input  logic [2:0]   freed_count,
   input  logic         stream_active,
   input  logic         done_toggle
@@ -63,12 +62,11 @@ module wfm_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      desc_index <= cmd_word[7:0];
-      start_delay <= cmd_word[15:8];
-    end
-  end
+  // The start delay, cmd_word[15:8], goes from the command port straight to
+  // the FIFO's start timer.
+  always_ff @(posedge clk)
+    if (take)
+      desc_index <= cmd_index;
 
   // CREDITS
   // Every loaded item claims a slot, and a slot returns when freed_count shows

@@ -90,6 +90,9 @@ module wfm_fifo #(
   // go lasts one clk_quarter period and so is seen on two clk_half edges.
   // Only the first loads the timer, so the stream word register takes the
   // first word START_LATENCY + start_delay - 1 edges after the strobe edge.
+  // start_delay is the command port's held command, loaded on the edge that
+  // takes the command, which is never later than the edge that loads go, in
+  // mode func and in test mode alike.
   localparam int TIMER_WIDTH = $clog2(START_LATENCY + 253);
 
   logic [TIMER_WIDTH-1:0] timer;

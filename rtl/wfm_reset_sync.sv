@@ -1,5 +1,9 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
-module wfm_reset_sync (
+// Reset synchronizer with asynchronous assertion and synchronous release. With
+// DATA_STAGE set, its output passes one more register of the same clock, so
+// that a reset read as data is asserted and released on clock edges only.
+module wfm_reset_sync #(
+  parameter bit DATA_STAGE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -30,6 +34,20 @@ module wfm_reset_sync (
   );
 
   // TEST BYPASS
-  assign reset = test_mode ? ~rst_n : second_qn;
+  logic reset_pin;
+
+  assign reset_pin = test_mode ? ~rst_n : second_qn;
+
+  // DATA STAGE
+  if (DATA_STAGE) begin : g_data_stage
+    logic data_reset;
+
+    always_ff @(posedge clk)
+      data_reset <= reset_pin;
+
+    assign reset = data_reset;
+  end else begin : g_pin_stage
+    assign reset = reset_pin;
+  end
 
 endmodule

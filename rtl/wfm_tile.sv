@@ -129,7 +129,6 @@ module wfm_tile #(
     logic [127:0] head_word;
     logic         head_insert;
     logic         fill_last;
-    logic [7:0]   start_delay;
     logic [2:0]   freed_count;
     logic         stream_active;
     logic         done_toggle;
@@ -139,7 +138,7 @@ module wfm_tile #(
     ) u_engine (
       .clk           (clk_core),
       .core_reset    (core_reset),
-      .cmd_word      (cmd_word[16*e +: 16]),
+      .cmd_index     (cmd_word[16*e +: 8]),
       .cmd_toggle    (cmd_toggle[e]),
       .ack_toggle    (ack_toggle[e]),
       .busy          (engine_busy[e]),
@@ -156,7 +155,6 @@ module wfm_tile #(
       .head_insert   (head_insert),
       .head_word     (head_word),
       .fill_last     (fill_last),
-      .start_delay   (start_delay),
       .freed_count   (freed_count),
       .stream_active (stream_active),
       .done_toggle   (done_toggle)
@@ -177,7 +175,7 @@ module wfm_tile #(
       .head_word     (head_word),
       .fill_last     (fill_last),
       .go            (go[e]),
-      .start_delay   (start_delay),
+      .start_delay   (cmd_word[16*e + 8 +: 8]),
       .sample_data   (sample_data[64*e +: 64]),
       .sample_valid  (sample_valid[e]),
       .freed_count   (freed_count),
