@@ -24,6 +24,11 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $register_cell || [string match *_sync.* [$inst getName]]} {
     continue
   }
+  # The ring copy of the core reset takes its D from inside its synchronizer
+  # but is named after the net it drives, so it is kept out by its D net.
+  if {[string match *_sync.* [[[$inst findITerm D] getNet] getName]]} {
+    continue
+  }
   if {[string match u_clock_reset.* [$inst getName]]} {
     lappend root_registers [$inst getName]
     continue
