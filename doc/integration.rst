@@ -130,7 +130,10 @@ reset       minimum  clears                           alone
 rst_core_n  50 ns    clk_core, clk_half, clk_quarter  Every stream stops, and the engines, command
                                                       port and underflow flags are cleared. Banks
                                                       and descriptors keep their contents. A ring
-                                                      frame for the tile returns with status 0x80.
+                                                      frame for the tile returns with status 0x80,
+                                                      and a write that the reset cut may or may not
+                                                      have been made (a descriptor possibly in one
+                                                      table only), so the master writes it again.
 rst_ring_n  50 ns    clk_ring                         The ring node is cleared and its frames are
                                                       lost. Playback goes on.
 ==========  =======  ===============================  ==============================================

@@ -51,7 +51,8 @@ registers.
      - 1
      - clk_core
      - south centre
-     - divider phase, honoured only during core reset (0.5 ns input delay)
+     - divider phase, honoured during core reset and up to two clk_core
+       edges after it (section Clocks; 0.5 ns input delay)
    * - ``cmd_valid``
      - in
      - 8
@@ -202,11 +203,14 @@ them is timed against that clock as it arrives at the tile's registers, so the
 chip must launch and capture these ports on clocks in phase with the tile's.
 The tile's clk_half and clk_quarter rise on clk_core edges fixed by div_sync:
 
-* div_sync is sampled on a clk_core edge S while rst_core_n is low;
+* div_sync is sampled on a clk_core edge S while the divider is in reset;
 * clk_half and clk_quarter rise together on edge S+1;
 * clk_half then rises on S+1+2k and clk_quarter on S+1+4k.
 
-A div_sync held high for several clk_core cycles during reset loads the
+The divider's reset is released through its own two-stage synchronizer, so it
+lasts beyond the pin. A pulse sampled on the first clk_core edge after
+rst_core_n rises still loads the counter, and one sampled on the second edge
+may. A div_sync held high for several clk_core cycles during reset loads the
 counter on each of them, so the last one sets the phase.
 
 All div_sync pulses that the chip sends must be a multiple of four clk_core
@@ -218,8 +222,9 @@ with an arbitrary phase.
 
 With test_mode high and scan_en low the tile keeps its function, but every
 clk_half, clk_quarter and clk_ring register is clocked by clk_core and the
-reset synchronizers are bypassed. The start latency then counts clk_core
-cycles. A channel needs a word every two clk_core cycles, while an engine
+reset synchronizers are bypassed. The ring side still reads the core reset
+through its own register, one clk_core cycle after the other domains. The
+start latency then counts clk_core cycles. A channel needs a word every two clk_core cycles, while an engine
 fetches at most one every three, so a long segment plays with gaps that show
 when each word arrived.
 
@@ -246,8 +251,8 @@ clk_quarter edge where ``cmd_valid[e]`` and ``cmd_ready[e]`` are both high.
 played the last sample of its command. The clk_quarter edge that takes a
 command also clears ``cmd_ready[e]``, so it is low in the next clk_quarter
 cycle and a held ``cmd_valid[e]`` is not taken twice. It stays low until the
-stream of that command has ended and rises again within two clk_quarter cycles
-of the last sample.
+stream of that command has ended, and rises again 2 or 4 ns after the clk_half
+edge that launches the last sample.
 
 The start strobe is ``cmd_start`` sampled high on a clk_quarter edge E0. It
 starts every engine that has taken a command and has not yet started, including
@@ -271,7 +276,9 @@ Streams
 Each 128-bit word holds four 32-bit samples, sample 0 at bits 31:0. A word
 leaves in two clk_half cycles: bits 63:0 first, then bits 127:64. The segment's
 words leave in address order, and the whole segment ``repeats`` times, with no
-gap between words or repeats. While ``sample_valid[e]`` is low,
+gap between words or repeats. The first word of a segment is read once per
+command and repeated from the engine's head-word register, so a ring write to
+it during playback reaches the next command only. While ``sample_valid[e]`` is low,
 ``sample_data[64e+63:64e]`` is zero.
 
 A channel underflows when its next word has not reached the FIFO in time. The
@@ -285,7 +292,12 @@ Result bus
 
 ``result_out_data`` and ``result_out_valid`` repeat ``result_in_data`` and
 ``result_in_valid`` exactly two clk_core cycles later. During core reset and
-for the two cycles after it, ``result_out_valid`` is low.
+for the two cycles after its release inside the tile, ``result_out_valid`` is
+low. In mode func the release comes on the second clk_core edge after
+rst_core_n rises (the third when the rise meets the synchronizer's aperture),
+so ``result_out_valid`` can first be high after the fourth edge. In test mode
+the synchronizers are bypassed and it can be high from the second clk_core
+edge after rst_core_n rises.
 
 Ring
 ----
@@ -309,7 +321,7 @@ master sends the next frame after the previous one has come back.
      - operation, below
    * - 2
      - address high
-     - bits 10:8 of the address in bits 2:0
+     - bits 10:8 of the address in bits 2:0; bits 7:3 are ignored
    * - 3
      - address low
      - bits 7:0 of the address
@@ -337,11 +349,11 @@ master sends the next frame after the previous one has come back.
      - returned, 128 bits
    * - 0x03
      - write a descriptor in both tables
-     - index in bits 7:0
+     - index in bits 7:0; the address high byte is ignored
      - 64 bits in bytes 4 to 11
    * - 0x04
      - read a descriptor
-     - index in bits 7:0
+     - index in bits 7:0; the address high byte is ignored
      - returned in bytes 4 to 11, bytes 12 to 19 zero
    * - 0x05
      - read the status register
@@ -360,14 +372,19 @@ master sends the next frame after the previous one has come back.
    * - 0x01
      - done
    * - 0x80
-     - failed: the core side was in reset, nothing was done
+     - failed: the core side was in reset. A write cut by the reset may have
+       been made, a descriptor write possibly in one table only, so the master
+       writes it again. An unknown op that reaches the tile during a core
+       reset is also answered 0x80
    * - 0x81
      - failed: unknown op, nothing was done
 
 A frame for another node (hop not 0) is passed on byte for byte, one clk_ring
 cycle later, with hop decremented. A frame for this tile is held whole, the
 access is made, and the frame is then sent on with hop 0xFF, the status set
-and, for a read, the data bytes replaced. Any frame of another length that is
+and, for a read, the data bytes replaced. A frame answered 0x80 or 0x81 leaves
+with hop 0xFF, its status byte set and every other byte as it arrived, with no
+read data. Any frame of another length that is
 addressed to this tile is dropped. A frame that starts while the tile is
 sending its own response is dropped, and so is a second frame for this tile
 that arrives while the tile still holds one. Frames for other nodes pass
@@ -429,7 +446,9 @@ playing engine with two free slots.
      - the order is free: the engine gets the old or the new descriptor, and
        the two tables may differ for the duration of the write
    * - the ring writes a bank word that a playing engine fetches
-     - the order is free: the stream carries the old or the new word
+     - the order is free: the stream carries the old or the new word. The
+       segment's first word is read once per command and repeated from the
+       head-word register, so a write to it reaches the next command only
    * - two FIFO writes in one cycle
      - cannot happen: one engine has at most one word in flight per cycle
    * - the strobe races a prefill
@@ -459,9 +478,16 @@ Resets
 Each minimum covers the two-stage synchronizer of every domain that the reset
 clears, one clk_quarter period for the slowest of them, and the other side's
 synchronizer of the ring crossing, so that the other side always sees the
-reset. The two resets may be asserted and released in any order and overlap.
+reset. The ring side reads the core reset through one more clk_ring register,
+so it acts on it from the second or third clk_ring edge after rst_core_n falls
+and has dropped its request within 30 ns of the pin, well before the core side
+leaves reset. The two resets may be asserted and released in any order and overlap.
 
-During core reset and until the first clk_quarter edge after it has been
+The registers use synchronous resets, so each output takes its reset value on
+the first edge of its own clock after the reset pin falls: ``cmd_ready`` on
+clk_quarter, ``sample_valid`` and ``sample_data`` on clk_half,
+``result_out_valid`` on clk_core and ``ring_out_frame`` on clk_ring. From then
+on during core reset, and until the first clk_quarter edge after it has been
 released inside the tile, ``cmd_ready`` is low, ``sample_valid`` is low and
 ``sample_data`` is zero, ``result_out_valid`` is low, and every engine is idle
 with its FIFO empty. Bank and descriptor contents are kept. After release,
@@ -470,23 +496,25 @@ rst_core_n. A core reset does not change the divider's phase unless div_sync
 is pulsed during it.
 
 A core reset alone clears all engines, streams, the command port and the
-underflow flags. A ring
-access in progress is abandoned: its frame is sent on with status 0x80, and a
+underflow flags. A ring access in progress is abandoned: its frame is sent on with status 0x80, and a
 frame that reaches the tile while the core side is in reset is passed on
-unconsumed with status 0x80. A write made just before the reset may or may not
-have been done.
+unconsumed with status 0x80. A write cut by the reset may or may not have been
+made, and a descriptor write (op 0x03) may have reached one table only, since
+each table is written as it grants. The master writes it again.
 
 A ring reset alone clears the ring node and its side of the crossing. Frames in
-the node are lost, ``ring_out_frame`` is low during the reset, and bytes
-arriving during it are ignored. The core side drops any ring access that has
+the node are lost, ``ring_out_frame`` is low from the first clk_ring edge of
+the reset, and bytes arriving during it are ignored. The core side drops any ring access that has
 not been granted yet and ignores the ring until the reset ends. Playback goes
 on undisturbed.
 
 The resets are released through two-stage synchronizers, so a transfer that
 starts within three cycles of its clock after a reset pin rises may be treated
 as arriving during the reset: a ring frame that starts then may be dropped
-(ring reset) or answered with status 0x80 (core reset). A frame that starts
-five or more clk_ring cycles after the release is served normally.
+(ring reset) or answered with status 0x80 (core reset). The ring node leaves
+reset two or three clk_ring edges after rst_ring_n rises, and a core reset is
+judged only at the end of a frame, so a frame that starts four or more clk_ring
+cycles after the release is served normally.
 
 In mode shift (``test_mode`` and ``scan_en`` high) the tester holds
 ``rst_core_n`` and ``rst_ring_n`` high for the whole of the shift. The reset

@@ -210,7 +210,10 @@ Stream side
 
 The read side of each FIFO runs on clk_half. The start strobe is registered in
 the command port on clk_quarter, and each FIFO's start timer is loaded from
-the strobe on the next clk_half edge. One clk_half cycle before the first
+the strobe on the next clk_half edge. The timer takes the delay from the
+command port's held command, which is loaded no later than the strobe, so a
+command taken on the strobe's own edge starts with its own delay also in test
+mode, where the three domains share clk_core. One clk_half cycle before the first
 sample, the stream word register takes the first word. The output register
 then takes bits 63:0 and, one clk_half cycle later, bits 127:64, on which edge
 the stream word register takes the next word and frees its slot. When the
@@ -427,7 +430,11 @@ the clk_ring domain. Both are active low, asserted asynchronously at the pin
 and released through a two-stage synchronizer in each domain. Registers use
 synchronous reset from the synchronizer of their own domain, because no ASAP7
 scan flop has an asynchronous one. Each side of the ring crossing also sees the
-other side's reset through a synchronizer. Data registers whose contents are
+other side's reset through a synchronizer. The ring side reads the core reset
+as data (the 0x80 answer and the node's next state) and clears none of the
+registers that it steers, so its synchronizer ends in one more clk_ring
+register. That copy is asserted and released on clk_ring edges only, and every
+register it steers sees one value. Data registers whose contents are
 qualified by a reset valid bit have no reset.
 
 Floorplan
@@ -829,4 +836,4 @@ Wrappers
    wfm_clock_gate   (input clk, enable, test_enable, output gated_clk)
    wfm_clock_mux    (input clk_func, clk_test, select, output clk_out)
    wfm_sync         (input clk, d, output q)                 // two stages
-   wfm_reset_sync   (input clk, rst_n, test_mode, output reset)
+   wfm_reset_sync   (parameter DATA_STAGE; input clk, rst_n, test_mode, output reset)

@@ -66,7 +66,7 @@ reason = "four-phase handshake of the ring crossing; each level passes a two-sta
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-reason = "asynchronous resets, asserted at the pin and released through a two-stage synchronizer in each domain"
+reason = "asynchronous resets, asserted at the pin and released through a two-stage synchronizer in each domain, which every register it reaches uses as its synchronous reset; the ring side reads the core reset as data only after one more clk_ring register, so that value changes on clk_ring edges alone"
 
 [[crossing]]
 scheme = "qualified"
