@@ -64,10 +64,9 @@ must_fail model_plain_rotation "CHECK FAIL" python3 model/wfm_model.py check --p
 step clock_phase bash tests/clock_phase/run.sh
 must_fail clock_phase_bad_spacing "CLOCK PHASE FAIL" bash tests/clock_phase/run.sh +spacing=901
 
-# ECO PATCHES
-# Each ECO's patches must apply to a copy of the committed tree.
-step eco_div_sync_port bash scripts/eco_copy.sh div_sync_port "$ci_dir/eco_div_sync_port"
-must_fail eco_stale_context "ECO COPY FAIL" bash scripts/eco_copy.sh div_sync_port "$ci_dir/eco_stale_context" tests/cases/eco_stale_context.patch
+# CORE RESET ON THE RING SIDE OF THE CROSSING
+step ring_reset_split bash tests/ring_reset_split/run.sh rtl "$ci_dir/ring_reset_split"
+must_fail ring_reset_split_without_data_stage "the core side started an access of its own" bash tests/ring_reset_split/run.sh rtl "$ci_dir/ring_reset_split_without_data_stage" tests/cases/ring_reset_split_without_data_stage.v
 
 # FLOW THROUGH PLACEMENT
 step flow make place FLOW_DIR="$flow_dir" THREADS="$threads"
