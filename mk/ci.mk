@@ -9,14 +9,7 @@ ci:
 floorplan-check: $(FLOW_DIR)/4_place.odb
 	timeout 30m $(OPENROAD) scripts/check_floorplan.tcl
 
-# ECO COPIES
-# The committed tree with an ECO's patches applied, in build/eco/ECO/src.
-ECO ?= div_sync_port
-
-eco-copy:
-	bash scripts/eco_copy.sh $(ECO) build/eco/$(ECO)/src
-
-.PHONY: ci floorplan-check eco-copy
+.PHONY: ci floorplan-check
 
 # PICTURES
 # doc/images/wfm_tile_place.png is a copy of this picture from the run that the

@@ -10,15 +10,20 @@ taken first by ``div_sync_port`` on the core tree, where its budget counts
 from, and then by ``div_sync_sampled`` on the root branch. The divider loads
 two clk_core edges after the pulse instead of one.
 
-It is planned as a functional ECO after release 1.2. Releases 1.1 and 1.2
-do not apply it.
+It was planned as a functional ECO after release 1.2. No release applies
+it.
 
 Patches
 -------
 
-``make eco-copy`` (``ECO=div_sync_port``) copies the committed tree into
-build/eco/div_sync_port/src and applies the patches that ``series`` lists,
-in order. CI applies them to a copy on every landing.
+The patches apply to the tree of commit 4e837ac (release 1.2 and its
+records), which ``base`` names. Release 1.3 changed the RTL and the flow
+around them (the ring copy of the core reset, the start delay and the scan
+swap in placement), so they do not apply to later commits, and they are
+outside the build and CI. ``bash scripts/eco_copy.sh div_sync_port FOLDER``
+copies the tree of the base commit into FOLDER and applies the patches that
+``series`` lists, in order; tests/cases/eco_stale_context.patch is its bad
+input.
 
 ==============  ===============================================================
 patch           change
@@ -44,8 +49,8 @@ register (findings DS-1 to DS-6).
 Still to build
 --------------
 
-* The testbench is locked, so bench.patch cannot land in tb/ as it is. The
-  ECO's own sign-off configuration must run the patched bench from the copy.
+* The patches must be made again against release 1.3 before any further
+  build.
 * The ECO script on the released routed database, with its own sign-off
   configuration under the same limits and a [frozen] table that names the
   cells and nets outside the change. The patches were built only as a full
