@@ -224,7 +224,7 @@ With test_mode high and scan_en low the tile keeps its function, but every
 clk_half, clk_quarter and clk_ring register is clocked by clk_core and the
 reset synchronizers are bypassed. The ring side still reads the core reset
 through its own register, one clk_core cycle after the other domains. The
-start latency then counts clk_core cycles. A channel needs a word every two clk_core cycles, while an engine
+start latency and the start delay then count clk_core cycles. A channel needs a word every two clk_core cycles, while an engine
 fetches at most one every three, so a long segment plays with gaps that show
 when each word arrived.
 

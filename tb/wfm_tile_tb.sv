@@ -1064,6 +1064,11 @@ module wfm_tile_tb;
 
   task automatic test_dividers();
     logic [127:0] commands;
+
+    // test mode, before any engine has had a command
+    load_segment(23, 676, 2, 1);
+    test_mode_strobe_take(23, 676);
+
     for (int e = 0; e < 8; e++)
       commands[16*e +: 16] = {8'(e), 8'd8};
     load_segment(8, 162, 4, 2);
@@ -1249,6 +1254,122 @@ module wfm_tile_tb;
                        trace_valid[pass][edge_index], trace_data[pass][edge_index], edge_index, URGENT_OTHERS + pass,
                        trace_valid[0][edge_index], trace_data[0][edge_index]));
     end
+  endtask
+
+  // Engines 1 and 6 take every command on the edge of its own strobe, each with a delay other than the one before
+  // it, and their first commands are the first since power-up. Each first sample must come START_LATENCY plus the
+  // command's own delay clk_core edges after that strobe. The window is long enough for the last command to start
+  // with any delay.
+  task automatic test_mode_strobe_take(input int segment, input int first_word);
+    int           engine [4] = '{1, 6, 6, 1};
+    int           delay [4] = '{40, 5, 30, 9};
+    int           take [4] = '{6, 6, 50, 85};
+    int           last_edge;
+    int           first_beat [4];
+    int           seen_first [4];
+    int           shot;
+    int           stream_errors [8];
+    int           stream_error_edge [8];
+    logic         stream_error_valid [8];
+    logic         stream_error_expected [8];
+    int           ready_errors [8];
+    int           ready_error_edge [8];
+    logic [127:0] word;
+    logic         expected;
+    logic [63:0]  expected_data;
+    longint       base;
+    string        command;
+
+    for (int s = 0; s < 4; s++) begin
+      first_beat[s] = take[s] + START_LATENCY + delay[s];
+      seen_first[s] = 0;
+    end
+    for (int e = 0; e < 8; e++) begin
+      stream_errors[e] = 0;
+      stream_error_edge[e] = 0;
+      stream_error_valid[e] = 1'b0;
+      stream_error_expected[e] = 1'b0;
+      ready_errors[e] = 0;
+      ready_error_edge[e] = 0;
+    end
+    last_edge = take[3] + START_LATENCY + 255 + 4 + READY_RETURN_QUARTERS;
+
+    test_mode_enter(base);
+    for (int n = 1; n <= last_edge; n++) begin
+      @(negedge clk_core);
+
+      // outputs launched on edge n
+      for (int e = 0; e < 8; e++) begin
+        shot = -1;
+        for (int s = 0; s < 4; s++)
+          if (engine[s] == e && take[s] <= n)
+            shot = s;
+
+        if (shot < 0)
+          expected = 1'b1;
+        else if (n <= first_beat[shot] + 3)
+          expected = 1'b0;
+        else
+          expected = (n > first_beat[shot] + 3 + READY_RETURN_QUARTERS) ? 1'b1 : cmd_ready[e];
+        if (n >= 5 && cmd_ready[e] !== expected) begin
+          if (ready_errors[e] == 0)
+            ready_error_edge[e] = n;
+          ready_errors[e]++;
+        end
+
+        expected = shot >= 0 && n >= first_beat[shot] && n <= first_beat[shot] + 3;
+        expected_data = '0;
+        if (expected) begin
+          word = bank_image[first_word + (n - first_beat[shot]) / 2];
+          expected_data = ((n - first_beat[shot]) % 2 == 0) ? word[63:0] : word[127:64];
+        end
+        if (shot >= 0 && sample_valid[e] === 1'b1 && seen_first[shot] == 0)
+          seen_first[shot] = n;
+        if (sample_valid[e] !== expected || sample_data[64*e +: 64] !== expected_data) begin
+          if (stream_errors[e] == 0) begin
+            stream_error_edge[e] = n;
+            stream_error_valid[e] = sample_valid[e];
+            stream_error_expected[e] = expected;
+          end
+          stream_errors[e]++;
+        end
+      end
+
+      // inputs sampled on edge n + 1
+      cmd_valid = '0;
+      cmd_start = 1'b0;
+      for (int s = 0; s < 4; s++)
+        if (take[s] == n + 1) begin
+          if (cmd_ready[engine[s]] !== 1'b1)
+            fail($sformatf("test mode: channel %0d cmd_ready %b before edge %0d, so its command is not taken",
+                           engine[s], cmd_ready[engine[s]], take[s]));
+          cmd_valid[engine[s]] = 1'b1;
+          cmd_data[16*engine[s] +: 16] = {8'(delay[s]), 8'(segment)};
+          cmd_start = 1'b1;
+        end
+    end
+    test_mode_leave();
+
+    // Reported after the window, first samples first, because a wrong start also moves every later beat and the
+    // rise of cmd_ready, and those would fill the report.
+    for (int s = 0; s < 4; s++) begin
+      command = $sformatf("test mode: channel %0d, command and strobe on edge %0d, delay %0d", engine[s], take[s],
+                          delay[s]);
+      if (seen_first[s] == 0)
+        fail($sformatf("%s: no sample up to edge %0d, expected on edge %0d", command, last_edge, first_beat[s]));
+      else if (seen_first[s] != first_beat[s])
+        fail($sformatf("%s: first sample on edge %0d, expected on edge %0d", command, seen_first[s], first_beat[s]));
+      else
+        note($sformatf("%s: first sample on edge %0d", command, seen_first[s]));
+    end
+    for (int e = 0; e < 8; e++)
+      if (stream_errors[e] > 0)
+        fail($sformatf("test mode: channel %0d stream wrong on %0d edges, first on edge %0d with valid %b, expected %b",
+                       e, stream_errors[e], stream_error_edge[e], stream_error_valid[e], stream_error_expected[e]));
+    for (int e = 0; e < 8; e++)
+      if (ready_errors[e] > 0)
+        fail($sformatf("test mode: channel %0d cmd_ready wrong on %0d edges, first on edge %0d", e, ready_errors[e],
+                       ready_error_edge[e]));
   endtask
 
   // Both resets are held for 50 ns while test_mode rises, and released together after a falling clk_core edge,
