@@ -735,3 +735,60 @@ Neither register needs a reset.
      - carried into the div_sync ECO: eco/div_sync_port/doc.patch corrects
        the specification; the comment in flow/place.tcl is still to be
        corrected in flow.patch
+
+Faults found after release 1.2
+------------------------------
+
+Two faults of release 1.2's RTL were found after its sign-off, each with a
+case worked clock by clock in simulation. Both are fixed in release 1.3,
+which is a new layout. The fix of RF-1 adds a register to the reset
+structure, so its hazards were worked through as for the plan. The ring side
+now acts on a core reset one clk_ring edge later than before, from the
+second or third edge after rst_core_n falls, and its request has fallen
+within 30 ns of the pin. The core side leaves reset 50 ns or more after the
+pin, so the stated minimum still covers it. The new register samples a
+signal asserted straight from the pin, so it is kept off the scan chains
+with the other synchronizer stages. In test mode it is not bypassed, and the
+ring side sees the core reset one clk_core cycle after the other domains
+(interface specification, section Clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RF-1
+     - serious
+     - The ring side read the core reset as data (the 0x80 answer, the
+       request, the node's next state) from a synchronizer output set
+       straight from the pin, and cleared none of the registers it steered.
+       With the reset 0.2 ns ahead of the clk_ring edge that raises a
+       request, the request could rise while the access was answered 0x80.
+       The core side then started a stale access from the node's frame
+       register after the reset, and the next write was answered 0x01
+       without being made.
+     - The ring copy of the core reset passes one more clk_ring register
+       (wfm_reset_sync, DATA_STAGE), so every register it steers sees one
+       value. No other reset of another domain is read as data. The
+       divider's own reset and div_sync, read together on clk_core, are a
+       case of the same kind inside one domain, left as it is (release
+       notes, known limits)
+     - tests/ring_reset_split in CI, and its case without the register,
+       which must fail; R36
+   * - RF-2
+     - serious
+     - In test mode a command taken on the strobe's own edge started with
+       its engine's previous start delay, and the first command after
+       power-up with an unknown one. The FIFO's timer loaded the delay from
+       an engine register loaded one clk_core edge after the take, which is
+       the timer's own first edge when every domain runs on clk_core.
+     - The timer reads the delay from the command port's held command,
+       loaded on the take edge with go. No other divided-clock register
+       relies on a clk_core register loaded one edge after a divided-clock
+       event.
+     - ``+test=dividers`` (engines 1 and 6, the first commands after
+       power-up and changed delays); R36

@@ -104,8 +104,10 @@ The mean arrivals that the port budgets count from are 312 ps (clk_core),
 SLVT.
 
 * div_sync is sampled on clk_core with 0.5 ns of input delay. It is pulsed in
-  every tile at once while rst_core_n is low, and it is ignored outside core
-  reset. Without a pulse the divided clocks run at an arbitrary phase.
+  every tile at once while rst_core_n is low. A pulse on the first clk_core
+  edge after rst_core_n rises still loads the divider and one on the second
+  edge may, since the divider's reset has its own synchronizer. Later pulses
+  are ignored. Without a pulse the divided clocks run at an arbitrary phase.
 * Every div_sync pulse comes a multiple of four clk_core cycles after the
   first. A tile that is reset alone then takes the next pulse and keeps the
   phase of the tiles that kept running, which ignore it. Any other spacing

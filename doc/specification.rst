@@ -393,8 +393,8 @@ defined at the output of the bypass muxes behind the counter. Paths between
 clk_core, clk_half and clk_quarter are synchronous and timed at the nearest
 edges, with no multicycle path.
 
-div_sync is registered on clk_core. While rst_core_n is asserted, a high
-div_sync loads the counter with 11 on the next edge, so clk_half and
+div_sync is registered on clk_core. While the divider's reset is asserted, a
+high div_sync loads the counter with 11 on the next edge, so clk_half and
 clk_quarter rise on the first clk_core edge after the edge that samples
 div_sync, and on every fourth edge after it for clk_quarter. Outside reset
 div_sync is ignored, because re-phasing a running divider can shorten a
@@ -403,7 +403,9 @@ synchronizers of the divided clocks keep working.
 
 The divider has its own reset synchronizer and div_sync register, clocked from
 the first root buffer with the counter. No timed path runs from the main tree
-into the divider.
+into the divider. The synchronizer holds the divider's reset for two clk_core
+edges after rst_core_n rises, so a pulse sampled on the first of them still
+loads the counter.
 
 In a simulation without delays the divided clocks rise one delta step after
 clk_core, because a register makes them. A clk_half or clk_quarter register
