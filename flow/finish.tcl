@@ -6,6 +6,24 @@ file mkdir $flow_dir/reports
 read_kit SS
 read_db $flow_dir/6_eco.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# LATE CLOCK BRANCHES IN SLVT
+# The clock cells that flow/clock_late.tcl chose take their SLVT twin, which
+# has the same outline and pins, so every wire stays.
+set file [open $flow_dir/6_clock_late_swaps.txt]
+set late_swaps 0
+while {[gets $file line] >= 0} {
+  lassign $line name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    error "finish: $name is not a $from"
+  }
+  $inst swapMaster [$db findMaster $to]
+  incr late_swaps
+}
+close $file
+puts "finish: $late_swaps clock cells on late branches swapped to SLVT"
 
 # FILL
 # Every row gap takes a plain filler of each Vt flavour, because the filler

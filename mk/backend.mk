@@ -3,7 +3,7 @@ BACKEND_SCRIPTS := flow/report.tcl $(SETTINGS) $(LIBERTY) $(CONSTRAINTS)
 CTS_INPUTS := flow/cts.tcl flow/scan_reorder.tcl flow/cts_repair.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/4_place.odb
 ROUTE_INPUTS := flow/route.tcl flow/shift_gates.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/5_cts.odb
 ECO_INPUTS := flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_legs.tcl flow/shift_gates.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_route.odb
-FINISH_INPUTS := flow/finish.tcl flow/final_report.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb
+FINISH_INPUTS := flow/clock_late.tcl flow/finish.tcl flow/final_report.tcl $(BACKEND_SCRIPTS) $(FLOW_DIR)/6_eco.odb
 STREAM_INPUTS := flow/stream.py $(FLOW_DIR)/6_final.def
 
 $(STAMPS)/cts.sha256: $(CTS_INPUTS) FORCE
@@ -62,6 +62,7 @@ finish: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(STAMPS)/finish.sha256
 	@mkdir -p $(LOGS)
+	timeout $(TIMEOUT) $(OPENROAD) flow/clock_late.tcl 2>&1 | tee $(LOGS)/6_clock_late.log
 	timeout $(TIMEOUT) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 	for corner in SS FF; do \
 	  REPORT_CORNER=$$corner timeout $(TIMEOUT) $(OPENROAD) flow/final_report.tcl 2>&1 | tee $(LOGS)/6_final_$$corner.log; \
