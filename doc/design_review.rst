@@ -252,7 +252,9 @@ at TT, so neither appears below.
        hold buffers protected only stream word pins (R31's databases).
        Accepted for release 1.2: its hold-buffer target was met without
        this change, and 1,356 hold buffers protect stream word pins in R35.
-       They cost area inside the tile only
+       They cost area inside the tile only. In release 1.3 (R37), whose
+       trees end with clk_core later than clk_half, they are 3,159 and take
+       the cells over release 1.2's bar; the change is still not made
    * - CT-4
      - moderate
      - Mode shift at SS. The test-leg loop compares the divider output, taken
@@ -632,7 +634,10 @@ anywhere else in the flow scripts.
      - Place each divider register, its inverter, mux and gates in fixed
        slots found by connection.
      - accepted for release 1.1, whose netlist is fixed. Carried into the
-       div_sync ECO, whose new synthesis can rename the slots
+       div_sync ECO, whose new synthesis can rename the slots. Release 1.3's
+       new synthesis moved the balance: clk_core's latest sink went to
+       356.2 ps before the finish stage's swaps and clk_half's to 346.8 ps
+       (R37 record). The fixed slots are not made
 
 div_sync port register
 ----------------------

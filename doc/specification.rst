@@ -495,12 +495,19 @@ The root cells take their SLVT flavour in the ECO, on the routed database.
 These are the cells between the clock ports and the spines (the root
 buffers of both pins, the delay buffers, the divider registers and their
 inverters, the muxes and their drive buffers, the test chain and the spine
-balance cells; 27 in run R28, before the clk_ring pin had its buffer). The levels
-below are SLVT from the tree stage on, and the swap moves no wire. On R26's
+balance cells; 27 in run R28, before the clk_ring pin had its buffer). The
+spine, trunk, tap and leaf buffers below are SLVT from the tree stage on,
+and the swap moves no wire. On R26's
 routed database it took clk_core's insertion at SS from 359.4 to 339.2 ps,
 clk_half's from 383.7 to 352.8 ps and the clk_core to clk_half spread from
 62.5 to 44.3 ps. The root balance of the tree stage still runs with LVT
 root cells, so the roots are balanced on cells that change afterwards.
+
+The balance buffers that the tree stage adds below the spines and the slot
+clock gates are LVT. The finish stage gives those on every branch whose
+sinks arrive within 5 ps of their insertion target at SS their SLVT twin
+(flow/clock_late.tcl), again with no wire moved. In run R37 it swapped 22
+cells and took clk_core's latest sink from 356.2 to 344.7 ps.
 
 Below its root every clock has the same four levels, built by the flow
 rather than by the tree builder:

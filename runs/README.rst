@@ -372,6 +372,26 @@ run follows the table.
      - DRC, LVS and routing pass; 0 markers
      - 49,803 (9,184 buffers, 2,432 HB)
      - 8,855.5
+   * - R36 release 1.3 candidate, RTL mends of the ring reset and the start delay
+     - 2a68694, clean clone (and 49e26b0 beside it, the same final netlist)
+     - sign-off, SIGNOFF PASS; own insertion check fails, clk_core 356.2 ps
+     - +6.4
+     - 0
+     - +3.0 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 51,540 (11,067 buffers, 4,328 HB)
+     - 9,020.9
+   * - R37 release 1.3, late clock branches in SLVT
+     - 5172d30 on R36's build, from the finish stage, then ``make release``
+     - sign-off and release bars, SIGNOFF PASS both; every own check passes
+     - +12.0
+     - 0
+     - +1.5 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 51,540 (11,067 buffers, 4,328 HB)
+     - 9,020.9
 
 R34's release run (``make release``, on the build of ``make signoff``)
 added the lock and the record check to the verdict, and the record held
