@@ -780,8 +780,9 @@ ring side sees the core reset one clk_core cycle after the other domains
        (wfm_reset_sync, DATA_STAGE), so every register it steers sees one
        value. No other reset of another domain is read as data. The
        divider's own reset and div_sync, read together on clk_core, are a
-       case of the same kind inside one domain, left as it is (release
-       notes, known limits)
+       case of the same kind inside one domain, left as it is; the
+       interface specification (Clocks) asks for div_sync only once
+       rst_core_n has fallen
      - tests/ring_reset_split in CI, and its case without the register,
        which must fail; R36
    * - RF-2

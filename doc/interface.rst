@@ -211,7 +211,10 @@ The divider's reset is released through its own two-stage synchronizer, so it
 lasts beyond the pin. A pulse sampled on the first clk_core edge after
 rst_core_n rises still loads the counter, and one sampled on the second edge
 may. A div_sync held high for several clk_core cycles during reset loads the
-counter on each of them, so the last one sets the phase.
+counter on each of them, so the last one sets the phase. div_sync is pulsed
+only once rst_core_n has fallen: a pulse sampled on the last clk_core edge
+before the fall can meet the divider's reset in its aperture and load one
+divider bit and not the other.
 
 All div_sync pulses that the chip sends must be a multiple of four clk_core
 cycles apart. A tile that is reset alone and takes a later pulse then keeps its

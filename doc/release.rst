@@ -2,6 +2,65 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 of ``wfm_tile`` is the layout of run R37. Run R36, a ``make
+signoff THREADS=7`` of commit 2a68694 in a clean clone with an empty build
+folder, built it up to the ECO database. Its build folder was then brought
+to commit 5172d30, which changes only the finish stage, and ``make
+signoff-run THREADS=7`` and ``make release THREADS=7`` ran on it:
+
+* ``make signoff-run``: ``SIGNOFF PASS wfm_tile: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record``, every own check passed,
+  and runs/signoff.csv was written again from this run.
+* ``make release``: ``SIGNOFF PASS wfm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+
+From a clean checkout of 5172d30 the release is ``make signoff THREADS=7``
+and ``make release THREADS=7``. That pair was not run as one build of this
+commit: R37's stages up to the ECO database come from the clean build of
+2a68694, whose stage inputs are the same (R37 record).
+
+It mends two faults of release 1.2's RTL (design review, RF-1 and RF-2):
+
+* The ring side of the crossing and the ring node read the core reset
+  through one more clk_ring register. A core reset now reaches the ring
+  side one clk_ring cycle later, from the second or third clk_ring edge
+  after rst_core_n falls, and in test mode one clk_core cycle after the
+  other domains. The 50 ns minimum of rst_core_n is unchanged (interface
+  specification, Resets).
+* In test mode a command taken on its strobe's edge starts with its own
+  delay. Mode func is unchanged.
+
+The interface specification also says more of what is seen at the ports
+(refused frames, status 0x80, reset edges, the first served frame after a
+release, cmd_ready after the last sample, div_sync at the release, the
+result bus in test mode, the kept first word). No port changed.
+
+For the chip:
+
+* The layout is new, with a new synthesis, so every view is new and the
+  scan chains have a new order and new lengths: 12,991 scan flops in 16
+  chains (integration notes, section Scan). Test patterns must follow
+  reports/5_scan_chains.rpt of the build.
+* The mean clock arrivals that the port budgets count from are new
+  (integration notes, section Clocks).
+* div_sync is pulsed only once rst_core_n has fallen (interface
+  specification, Clocks). The divider reads its own reset and div_sync
+  together, and a reset asserted in the aperture of the edge after a pulse
+  could load one divider bit and not the other. This holds for every
+  release; it was found while mending RF-1.
+
+Against release 1.2 it has 4,328 hold buffers instead of 2,432 and 51,540
+cells instead of 49,803, over release 1.2's bar of 51,000, with power at
+80.36 mW instead of 80.48 mW. The increase is on the slot to stream word
+crossing (CT-3), since the new trees end with clk_core later than clk_half
+(R37 record). Hold at FF is +1.5 ps.
+
+The known limits of release 1.2 stand, with the timing model's ring clock
+up to 7.8 ps early at SS. The div_sync ECO's patches apply to
+release 1.2's tree (commit 4e837ac) and not to this release.
+
 Release 1.2
 ===========
 
