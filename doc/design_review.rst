@@ -252,7 +252,7 @@ at TT, so neither appears below.
        hold buffers protected only stream word pins (R31's databases).
        Accepted for release 1.2: its hold-buffer target was met without
        this change, and 1,356 hold buffers protect stream word pins in R35.
-       They cost area inside the tile only. In release 1.3 (R37), whose
+       They cost area inside the tile only. In release 1.3 (R38), whose
        trees end with clk_core later than clk_half, they are 3,159 and take
        the cells over release 1.2's bar; the change is still not made
    * - CT-4
@@ -637,7 +637,7 @@ anywhere else in the flow scripts.
        div_sync ECO, whose new synthesis can rename the slots. Release 1.3's
        new synthesis moved the balance: clk_core's latest sink went to
        356.2 ps before the finish stage's swaps and clk_half's to 346.8 ps
-       (R37 record). The fixed slots are not made
+       (R38 record). The fixed slots are not made
 
 div_sync port register
 ----------------------
@@ -784,7 +784,7 @@ ring side sees the core reset one clk_core cycle after the other domains
        interface specification (Clocks) asks for div_sync only once
        rst_core_n has fallen
      - tests/ring_reset_split in CI, and its case without the register,
-       which must fail; R36
+       which must fail; R38
    * - RF-2
      - serious
      - In test mode a command taken on the strobe's own edge started with
@@ -797,4 +797,4 @@ ring side sees the core reset one clk_core cycle after the other domains
        relies on a clk_core register loaded one edge after a divided-clock
        event.
      - ``+test=dividers`` (engines 1 and 6, the first commands after
-       power-up and changed delays); R36
+       power-up and changed delays); R38

@@ -5,12 +5,12 @@ The chip carries four ``wfm_tile`` instances. Each is a hard block of
 220.428 x 169.560 um, built flat in the ASAP7 kit, with signals on M7 and below
 and its supply pins on M8 and M9. Ports, protocols and reset behaviour are
 defined in the interface specification. Release 1.3 is the layout of run
-R37 (commit 5172d30, built up to the ECO database from 2a68694 in run R36),
-which gave ``SIGNOFF PASS`` and passed the release bars, with every clock
-target met (clk_core insertion 344.7 ps at SS) and a timing model within 10
-ps on every sampled arc (section Timing model). It is a new layout with a
-new synthesis: its ports are those of release 1.2, and its views, scan
-order, clock arrivals and hold buffers are new. Other figures below come
+R38, a clean build of commit aecfbaf, which gave ``SIGNOFF PASS`` and
+passed the release bars, with every clock target met (clk_core insertion
+344.7 ps at SS) and a timing model within 10 ps on every sampled arc
+(section Timing model). It is a new layout with a new synthesis: its
+ports are those of release 1.2, and its views, scan order, clock arrivals
+and hold buffers are new. Other figures below come
 from the run that they name, R28 (flow files of commit 86db6d7) where none
 is named.
 
@@ -90,7 +90,7 @@ own check of the last whole run, which reports the latest clock sink,
 measured from the tile's clock pin on the routed database:
 
 ===========  ======  =========  =========
-clock        target  R37 at SS  R37 at FF
+clock        target  R38 at SS  R38 at FF
 ===========  ======  =========  =========
 clk_core     350 ps  344.7 ps   230.2 ps
 clk_half     420 ps  346.8 ps   223.8 ps
@@ -99,7 +99,7 @@ clk_quarter  420 ps  326.0 ps   213.9 ps
 
 The mean arrivals that the port budgets count from are 325.7 ps (clk_core),
 335.2 ps (clk_half), 316.0 ps (clk_quarter) and 281.4 ps (clk_ring) at SS,
-and 210.2, 216.7, 209.7 and 199.7 ps at FF (R37, sign-off's clocks check).
+and 210.2, 216.7, 209.7 and 199.7 ps at FF (R38, sign-off's clocks check).
 The ECO stage swaps the clock root cells to SLVT, and the finish stage the
 clock cells of the latest branches.
 
@@ -158,7 +158,7 @@ enables are held at 0, and the scan ports keep a 0.5 ns budget against their
 chain's clock.
 
 ========  ===========  =====================
-chains    clock        flops per chain (R37)
+chains    clock        flops per chain (R38)
 ========  ===========  =====================
 0 to 10   clk_core     992 (chains 0 and 5), 991
 11 to 13  clk_half     582, 581, 581
@@ -170,7 +170,7 @@ From release 1.2 the chains are stitched twice: by position at placement
 (build/flow/reports/4_scan_chains.rpt), and again in the order of the clock
 trees at the tree stage (build/flow/reports/5_scan_chains.rpt), which is
 the order of the routed netlist and of the views. A tester's patterns must
-follow the second report. In R37 the scan shift check passed on all 16
+follow the second report. In R38 the scan shift check passed on all 16
 chains and 12,991 flops over 1,248 shift cycles, with every chain's head,
 tail and clock as the report gives. The reset synchronizer stages,
 including the register that gives the ring side its copy of the core
@@ -201,9 +201,9 @@ M9     vertical    1.6         1.0 (0.4 in R18)    21.6        21.6
 
 The requirements (section Targets) give the tile 2.5 % static drop per rail
 as its share of the chip's budget, and the chip's own drop to these pins adds
-to it. R37 measured 1.25 % on VDD and 1.74 % on VSS (R18, on the older
+to it. R38 measured 1.25 % on VDD and 1.74 % on VSS (R18, on the older
 grid, 3.09 % on VDD). The tile draws 80.36 mW at the typical corner over the
-workload, 62.2 mW of it in the SRAMs (R37).
+workload, 62.2 mW of it in the SRAMs (R38).
 
 Keep-outs
 ---------

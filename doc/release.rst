@@ -5,21 +5,16 @@ Release notes
 Release 1.3
 ===========
 
-Release 1.3 of ``wfm_tile`` is the layout of run R37. Run R36, a ``make
-signoff THREADS=7`` of commit 2a68694 in a clean clone with an empty build
-folder, built it up to the ECO database. Its build folder was then brought
-to commit 5172d30, which changes only the finish stage, and ``make
-signoff-run THREADS=7`` and ``make release THREADS=7`` ran on it:
+Release 1.3 of ``wfm_tile`` is the layout of run R38, a ``make signoff
+THREADS=7`` of commit aecfbaf in a clean clone with an empty build folder,
+followed by ``make release THREADS=7`` on the same build:
 
-* ``make signoff-run``: ``SIGNOFF PASS wfm_tile: 28 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults, record``, every own check passed,
-  and runs/signoff.csv was written again from this run.
-* ``make release``: ``SIGNOFF PASS wfm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
-
-From a clean checkout of 5172d30 the release is ``make signoff THREADS=7``
-and ``make release THREADS=7``. That pair was not run as one build of this
-commit: R37's stages up to the ECO database come from the clean build of
-2a68694, whose stage inputs are the same (R37 record).
+* ``make signoff``: ``SIGNOFF PASS wfm_tile: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record``, every own check
+  passed, and runs/signoff.csv was written again from this run, unchanged.
+* ``make release``: ``SIGNOFF PASS wfm_tile: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults``, with the lock and the record
+  check passing.
 
 It mends two faults of release 1.2's RTL (design review, RF-1 and RF-2):
 
@@ -55,7 +50,7 @@ Against release 1.2 it has 4,328 hold buffers instead of 2,432 and 51,540
 cells instead of 49,803, over release 1.2's bar of 51,000, with power at
 80.36 mW instead of 80.48 mW. The increase is on the slot to stream word
 crossing (CT-3), since the new trees end with clk_core later than clk_half
-(R37 record). Hold at FF is +1.5 ps.
+(R38 record). Hold at FF is +1.5 ps.
 
 The known limits of release 1.2 stand, with the timing model's ring clock
 up to 7.8 ps early at SS. The div_sync ECO's patches apply to

@@ -506,7 +506,7 @@ root cells, so the roots are balanced on cells that change afterwards.
 The balance buffers that the tree stage adds below the spines and the slot
 clock gates are LVT. The finish stage gives those on every branch whose
 sinks arrive within 5 ps of their insertion target at SS their SLVT twin
-(flow/clock_late.tcl), again with no wire moved. In run R37 it swapped 22
+(flow/clock_late.tcl), again with no wire moved. In run R38 it swapped 22
 cells and took clk_core's latest sink from 356.2 to 344.7 ps.
 
 Below its root every clock has the same four levels, built by the flow

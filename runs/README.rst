@@ -382,9 +382,19 @@ run follows the table.
      - DRC, LVS and routing pass; 0 markers
      - 51,540 (11,067 buffers, 4,328 HB)
      - 9,020.9
-   * - R37 release 1.3, late clock branches in SLVT
+   * - R37 late clock branches in SLVT, on R36's build
      - 5172d30 on R36's build, from the finish stage, then ``make release``
      - sign-off and release bars, SIGNOFF PASS both; every own check passes
+     - +12.0
+     - 0
+     - +1.5 FF in both modes
+     - 0
+     - DRC, LVS and routing pass; 0 markers
+     - 51,540 (11,067 buffers, 4,328 HB)
+     - 9,020.9
+   * - R38 release 1.3, clean build of the release commit
+     - aecfbaf, clean clone, then ``make release``
+     - sign-off and release bars, SIGNOFF PASS both; every own check passes; R37's final netlist
      - +12.0
      - 0
      - +1.5 FF in both modes

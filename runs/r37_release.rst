@@ -1,5 +1,8 @@
-R36 and R37: release 1.3, the ring copy of the core reset and the start delay
-==============================================================================
+R36 and R37: the ring copy of the core reset and the start delay
+=================================================================
+
+Release 1.3 is run R38, a clean build of the stage inputs of these runs
+(R38 record). This record keeps R36 and R37 as they were run.
 
 Release 1.3 mends two faults of release 1.2's RTL (design review, section
 Faults found after release 1.2):

@@ -11,29 +11,27 @@ result bus passes through in two clk_core stages.
 
 ![layout: macro band, cells and clock trees](doc/images/wfm_tile_readme.png)
 
-The tile after routing (run R37): the ten SRAM macros in the band across the
+The tile after routing (run R38): the ten SRAM macros in the band across the
 middle, the placed cells shaded by density, and each clock's tree drawn from
 driver to the buffers it feeds (not the routed wires). The full routed view
 is doc/images/wfm_tile_routed.png.
 
 ## Status
 
-**Release 1.3 is signed off.** It mends two faults of release 1.2's RTL:
-the ring side of the crossing now reads the core reset through a clk_ring
-register, and in test mode a command taken on its strobe's edge starts with
-its own delay (design review, RF-1 and RF-2). Run R36, a `make signoff
-THREADS=7` of commit 2a68694 from a clean clone with an empty build folder,
-built it to the ECO database. Run R37 is that build brought to commit
-5172d30, which adds swaps of late clock cells to the finish stage, and run
-again from the finish stage with `make signoff-run` (whose stamps reran
-nothing earlier). R37 gave `SIGNOFF PASS wfm_tile: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`, and `make
-release` on the same build gave `SIGNOFF PASS wfm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The project's own checks
-all passed in the same run, and the table below comes from it. No clean
-build of 5172d30 as one run was made. R36 and a clean build of 49e26b0
-agree at every stage output up to the ECO database (`make stage-hashes`).
+**Release 1.3 is signed off.** It is run R38: `make signoff THREADS=7` of
+commit aecfbaf in a clean clone with an empty build folder, then `make
+release THREADS=7` on the same build. The first gave `SIGNOFF PASS
+wfm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record` and the second `SIGNOFF PASS wfm_tile: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`. The project's own
+checks all passed in the same run, and the table below comes from it.
 Later commits change documents and run records only. signoff/pending is
 empty.
+
+Release 1.3 mends two faults of release 1.2's RTL: the ring side of the
+crossing reads the core reset through a clk_ring register, and in test
+mode a command taken on its strobe's edge starts with its own delay
+(design review, RF-1 and RF-2).
 
 **Release 1.2** is run R35, a clean build of commit 44beea9, and **release
 1.1** is run R34, a clean build of commit c0e1a79, each with both verdicts
@@ -41,38 +39,38 @@ empty.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R37 |
-| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R37 |
+| tile throughput, eight engines on one bank | at least 8.0 GS/s | 8.0 (`FIGURE tile_gsps`) | R38 |
+| underflows in the workload | 0 | 0 (`FIGURE underflows`) | R38 |
 | refill margin at D = 6, worst case | at least 0 cycles | 11 clk_core cycles | R01 model |
-| bench, coverage, mutants | all pass | pass, 16 of 16 bench runs; 100 % of lines and 98.0 % of branches; sign-off's mutants 29 of 30, one more proved equivalent, survivor 31 proved to change no output (tests/mutant_proof) | R37; `make ci` |
-| core reset on the ring side, test-mode start delay | as specified | pass; tests/ring_reset_split and the `dividers` run, each failing on release 1.2's RTL | `make ci`; R37 |
-| cells after routing, taps and fill aside | about 50,000 planned; at most 51,000 for release 1.2 | 51,540 (11,067 buffers, 4,328 of them HB hold buffers, against 2,432 in R35): over release 1.2's bar | R37 |
-| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R37 |
-| setup WNS, signoff | 0 | +12.0 ps SS, +195.7 TT, +243.4 FF | R37 |
-| hold WNS, signoff, func and shift | 0 | +6.1 ps SS, +4.7 TT, +1.5 FF in both modes | R37 |
-| skew inside each clock | 80 ps | 52.1 ps (scan_clk, shift SS); in func SS 37.6 clk_core, 40.4 clk_half, 19.6 clk_quarter, 12.9 clk_ring; own check | R37 |
-| launch and capture spread, worst pair | 80 ps | 51.2 ps (clk_core to clk_half, shift SS); 38.8 ps in func SS; own check | R37 |
-| insertion delay, SS | 350 / 420 ps | 344.7 clk_core (R36: 356.2), 346.8 clk_half, 326.0 clk_quarter; own check | R37 |
-| clock-pin slew, TT | 60 ps | 27.8 ps | R37 |
-| port skew | 50 to 500 ps by clock | at most 20.6 ps (clk_half, bar 100); clk_core 11.5 ps against 50; scan_clk 29.3 ps against 500 | R37 |
-| slew limit, SS | 320 ps | 0 pins over, worst 264.1 ps | R37 |
-| static IR drop | 2.5 % per rail | 1.25 % VDD, 1.74 % VSS | R37 |
-| detailed route markers | 0 | 0 | R37 |
-| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R37 |
-| crossings, equivalence, gate simulation | pass | pass | R37 |
-| scan shift, four-state, clock phase | pass | pass, 16 chains, 12,991 flops in tree order, heads, tails and clocks as reported; four-state on the RTL, the synthesized and the final netlist; phase on the RTL and on the final netlist, seeds 1 to 4 | R37 |
-| SLVT share | at most 25 % | 2.1 % | R37 |
-| timing model against flat timing | 10 ps | -7.8 ps SS and -3.1 ps FF (ring_in_data[7] hold), 0 of 102 arcs over; own check | R37 |
-| abstract against the keep-outs | as stated | M1 to M7 blocked, M8 open on its 30 straps, M9 open; 1,236 of 1,236 signal pins as in the DEF; own check | R37 |
-| power, TT workload | below 80.5 mW for release 1.2 | 80.36 mW (R35: 80.48) | R37 |
+| bench, coverage, mutants | all pass | pass, 16 of 16 bench runs; 100 % of lines and 98.0 % of branches; sign-off's mutants 29 of 30, one more proved equivalent, survivor 31 proved to change no output (tests/mutant_proof) | R38; `make ci` |
+| core reset on the ring side, test-mode start delay | as specified | pass; tests/ring_reset_split and the `dividers` run, each failing on release 1.2's RTL | `make ci`; R38 |
+| cells after routing, taps and fill aside | about 50,000 planned; at most 51,000 for release 1.2 | 51,540 (11,067 buffers, 4,328 of them HB hold buffers, against 2,432 in R35): over release 1.2's bar | R38 |
+| die | 37,370 to 37,380 um2 | 220.428 x 169.560 um, 37,376 um2 | R38 |
+| setup WNS, signoff | 0 | +12.0 ps SS, +195.7 TT, +243.4 FF | R38 |
+| hold WNS, signoff, func and shift | 0 | +6.1 ps SS, +4.7 TT, +1.5 FF in both modes | R38 |
+| skew inside each clock | 80 ps | 52.1 ps (scan_clk, shift SS); in func SS 37.6 clk_core, 40.4 clk_half, 19.6 clk_quarter, 12.9 clk_ring; own check | R38 |
+| launch and capture spread, worst pair | 80 ps | 51.2 ps (clk_core to clk_half, shift SS); 38.8 ps in func SS; own check | R38 |
+| insertion delay, SS | 350 / 420 ps | 344.7 clk_core (356.2 before the finish stage's swaps), 346.8 clk_half, 326.0 clk_quarter; own check | R38 |
+| clock-pin slew, TT | 60 ps | 27.8 ps | R38 |
+| port skew | 50 to 500 ps by clock | at most 20.6 ps (clk_half, bar 100); clk_core 11.5 ps against 50; scan_clk 29.3 ps against 500 | R38 |
+| slew limit, SS | 320 ps | 0 pins over, worst 264.1 ps | R38 |
+| static IR drop | 2.5 % per rail | 1.25 % VDD, 1.74 % VSS | R38 |
+| detailed route markers | 0 | 0 | R38 |
+| DRC; LVS | clean | pass (signoff's deck windows; LVS traces metal to the cells' pins) | R38 |
+| crossings, equivalence, gate simulation | pass | pass | R38 |
+| scan shift, four-state, clock phase | pass | pass, 16 chains, 12,991 flops in tree order, heads, tails and clocks as reported; four-state on the RTL, the synthesized and the final netlist; phase on the RTL and on the final netlist, seeds 1 to 4 | R38 |
+| SLVT share | at most 25 % | 2.1 % | R38 |
+| timing model against flat timing | 10 ps | -7.8 ps SS and -3.1 ps FF (ring_in_data[7] hold), 0 of 102 arcs over; own check | R38 |
+| abstract against the keep-outs | as stated | M1 to M7 blocked, M8 open on its 30 straps, M9 open; 1,236 of 1,236 signal pins as in the DEF; own check | R38 |
+| power, TT workload | below 80.5 mW for release 1.2 | 80.36 mW (R35: 80.48) | R38 |
 
 runs/ holds the table of all runs and a record of each that decided
-something; runs/signoff.csv holds the figures that R37 recorded. Paths
+something; runs/signoff.csv holds the figures that R38 recorded. Paths
 through the SRAMs are estimates, since their timing views are typical only.
 
 ### Closed
 
-- Release 1.3 (R37): the ring side of the crossing and the ring node read
+- Release 1.3 (R38): the ring side of the crossing and the ring node read
   the core reset from one more clk_ring register (wfm_reset_sync,
   DATA_STAGE), kept off the scan chains, so every register that it steers
   sees one value. The FIFO's start timer reads the delay from the command
@@ -86,19 +84,20 @@ through the SRAMs are estimates, since their timing views are typical only.
   word of a segment is read once per command.
 - Clock cells on late branches: the finish stage swaps the LVT buffers and
   clock gates below the spines on every branch within 5 ps of its insertion
-  target to SLVT (flow/clock_late.tcl). In R37 that took clk_core's latest
-  sink from 356.2 to 344.7 ps with no wire changed (R37 record).
+  target to SLVT (flow/clock_late.tcl). In R38 that took clk_core's latest
+  sink from 356.2 to 344.7 ps with no wire changed (R38 record).
 - Releases 1.1 and 1.2: signed-off layouts with their hand-off views, each
   two commands from a clean checkout of its commit (`make signoff`, then
   `make release`).
 - Hold-buffer recovery (release 1.2): the scan chains are stitched again in
-  tree order at the tree stage. In R37 12,081 of 12,991 links share a leaf
+  tree order at the tree stage. In R38 12,081 of 12,991 links share a leaf
   and SI pins alone take 91 hold buffers.
 - A repeatable build at a fixed thread count: R34 and R31 agree at every
   stage output, by DEF and route guides for the databases
-  (`make stage-hashes`), and so do R36 and the clean build of 49e26b0 up to
-  the final netlist. A different thread count gives another layout from
-  the tree stage's last repair pass on (R30 at 8 threads, R31 at 7).
+  (`make stage-hashes`). R38, a clean build, gave the same final netlist
+  as R37 byte for byte (sha256 069af230...). A different thread count
+  gives another layout from the tree stage's last repair pass on (R30 at 8
+  threads, R31 at 7).
 - Keep-outs: the abstract blocks M1 to M7, M8 between its supply straps,
   and nothing on M9, and the integration notes (section Keep-outs) say
   where the chip's M8 and M9 grid must lie. The own abstract check compares
@@ -127,12 +126,12 @@ through the SRAMs are estimates, since their timing views are typical only.
 
 ### Open
 
-- Hold buffers rose from 2,432 in R35 to 4,328 in R36 and R37, and cells
+- Hold buffers rose from 2,432 in R35 to 4,328 in release 1.3, and cells
   from 49,803 to 51,540, over release 1.2's bar of 51,000. The new
   synthesis gave a root balance with clk_core later than clk_half (CR-6),
   and the slot to stream word crossing (CT-3) now takes 3,159 hold buffers
   instead of 1,356. Mending it needs the tree stage's balance again, and so
-  a new layout (R37 record).
+  a new layout (R38 record).
 - Hold at FF is +1.5 ps after the late-branch swaps (+3.0 ps before them).
 - The div_sync ECO's patches (eco/div_sync_port) apply to commit 4e837ac,
   release 1.2's tree, and not to release 1.3. They are outside the build
@@ -199,5 +198,5 @@ at `$FLOW_HOME`.
 writes from the GDS (`build/flow/6_final.png`, flow/picture.py), and
 `doc/images/wfm_tile_readme.png` the small picture
 (`build/flow/6_final_readme.png`, flow/picture_readme.tcl and .py), both from
-run R37. `doc/images/wfm_tile_place.png` is written by `make picture-place`
+run R38. `doc/images/wfm_tile_place.png` is written by `make picture-place`
 from a placed database (run R08).
